@@ -16,7 +16,10 @@ add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 
 # straps
 add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+# Nine pairs at 10.4 um span the 88.56 um core with 2.5 um to spare at the south edge and 2.1 um at the
+# north edge: at 10.8 um the eighth pair ended 11 um under the north edge and the rows there read 1.6% of
+# drop against about 0.9% everywhere else (tile-signoff-1).
+add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 10.4 -offset 2.5
 
 # vias
 add_pdn_connect -grid tile -layers {M1 M2}
