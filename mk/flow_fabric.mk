@@ -24,11 +24,10 @@ FABRIC_OPENROAD = openroad -exit -no_init -threads $(FABRIC_THREADS)
 
 FABRIC_SETTINGS := threads=$(FABRIC_THREADS) dont_use=$(FABRIC_DONT_USE)
 
-# the tile's database that the preliminary abstract is cut from, the latest stage that the tile flow has
-# reached; the tile flow is never run from here
-FABRIC_TILE_ODB ?= $(firstword $(wildcard $(abspath $(BUILD))/tile/detail_placed.odb) $(abspath $(BUILD))/tile/placed.odb)
+# the routed tile's views, Liberty written one corner a session; the tile flow makes them when asked
+FABRIC_TILE_VIEWS ?= $(abspath $(BUILD))/tile/views
+FABRIC_TILE_ODB ?= $(abspath $(BUILD))/tile/final.odb
 
-# a stage reruns when the content of its inputs changes: the hash file is rewritten only then
 define fabric_hash
 	@mkdir -p $(dir $@)
 	@for file in $(1); do test -f $$file || { echo "$@: missing input $$file"; exit 1; }; done
@@ -46,13 +45,16 @@ FABRIC_FLOORPLAN_SCRIPTS := flow/fabric/scan_swap.tcl flow/fabric/outline.tcl fl
 FABRIC_ABSTRACT_VIEWS := $(FABRIC_ABSTRACT)/hvr_tile.lef $(FABRIC_ABSTRACT)/hvr_tile_slow.lib \
   $(FABRIC_ABSTRACT)/hvr_tile_typical.lib $(FABRIC_ABSTRACT)/hvr_tile_fast.lib
 
-.PHONY: fabric-synth fabric-abstract fabric-floorplan fabric-place fabric-early fabric-sources fabric-grid-sizing \
+.PHONY: fabric-views fabric-synth fabric-abstract fabric-floorplan fabric-place fabric-cts fabric-grt fabric-route fabric-early fabric-sources fabric-grid-sizing \
   check-fabric-floorplan check-fabric-floorplan-fails check-fabric-grid-sizing-fails FORCE
 
 fabric-synth: $(FABRIC_WORK)/synth.v
 fabric-abstract: $(FABRIC_ABSTRACT)/hvr_tile.lef
 fabric-floorplan: $(FABRIC_WORK)/floorplan.odb
 fabric-place: $(FABRIC_WORK)/placed.odb
+fabric-cts: $(FABRIC_WORK)/cts.odb
+fabric-grt: $(FABRIC_WORK)/global_routed.odb
+fabric-route: $(FABRIC_WORK)/final.odb
 
 # synthesis of the top's own logic, the tiles as black boxes
 $(FABRIC_STAMPS)/synth.hash: FORCE
@@ -64,19 +66,17 @@ $(FABRIC_WORK)/synth.v: $(FABRIC_STAMPS)/synth.hash
 	cp $(FABRIC_RESULTS)/1_2_yosys.v $@
 	tclsh scripts/fabric_cell_count.tcl $@ | tee $(FABRIC_REPORTS)/synth_cells.txt
 
-# preliminary tile views, cut from the tile's database until the tile is routed
-$(FABRIC_STAMPS)/abstract.hash: FORCE
-	$(call fabric_hash,$(FABRIC_TILE_ODB) constraints/hvr_tile.sdc flow/fabric/abstract.tcl)
+# the tile's views as the top reads them
+$(FABRIC_STAMPS)/abstract.hash: $(FABRIC_TILE_VIEWS)/hvr_tile.lef FORCE
+	$(call fabric_hash,$(addprefix $(FABRIC_TILE_VIEWS)/,hvr_tile.lef hvr_tile_slow.lib hvr_tile_typical.lib \
+	  hvr_tile_fast.lib))
 
 $(FABRIC_ABSTRACT)/hvr_tile.lef: $(FABRIC_STAMPS)/abstract.hash
-	mkdir -p $(FABRIC_ABSTRACT) $(FABRIC_REPORTS)
-	for corner in slow typical fast; do \
-	  FABRIC_CORNER=$$corner FABRIC_TILE_ODB=$(FABRIC_TILE_ODB) FABRIC_TILE_SDC=constraints/hvr_tile.sdc \
-	  FABRIC_ABSTRACT=$(FABRIC_ABSTRACT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  $(FABRIC_OPENROAD) flow/fabric/abstract.tcl >$(FABRIC_REPORTS)/abstract_$$corner.log 2>&1 \
-	  || { tail -20 $(FABRIC_REPORTS)/abstract_$$corner.log; exit 1; }; \
-	done
+	mkdir -p $(FABRIC_ABSTRACT)
+	cp $(addprefix $(FABRIC_TILE_VIEWS)/,hvr_tile_slow.lib hvr_tile_typical.lib hvr_tile_fast.lib) $(FABRIC_ABSTRACT)
+	cp $(FABRIC_TILE_VIEWS)/hvr_tile.lef $@
 	grep -c 'PIN VDD\|PIN VSS' $@
+	grep -c 'max_clock_tree_path' $(FABRIC_ABSTRACT)/hvr_tile_slow.lib
 
 # floorplan: outline from the synthesized area and the bump rows, tiles and pins, scan swap, fences,
 # taps, grid
@@ -116,6 +116,75 @@ $(FABRIC_WORK)/placed.odb: $(FABRIC_STAMPS)/place.hash
 	  FABRIC_TIMING=$(FABRIC_REPORTS)/placed_timing.txt RUN_SCRIPT=$(CURDIR)/flow/fabric/report_timing.tcl \
 	  RUN_LOG_NAME_STEM=placed_timing run >/dev/null
 	grep -E '^(wns|tns|endpoints|whs)' $(FABRIC_REPORTS)/placed_timing.txt
+
+# the clock tree and the stages after it read their own settings
+FABRIC_BACK_END := flow/fabric/config_back_end.mk
+FABRIC_BACK_END_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/$(FABRIC_BACK_END) \
+  WORK_HOME=$(FABRIC_WORK) \
+  FABRIC_OUTLINE_FILE=$(FABRIC_OUTLINE) \
+  FABRIC_ABSTRACT=$(FABRIC_ABSTRACT) \
+  NUM_CORES=$(FABRIC_THREADS) \
+  DONT_USE_CELLS='$(FABRIC_DONT_USE)'
+
+FABRIC_REPORT = $(FABRIC_ORFS) FABRIC_ABSTRACT=$(FABRIC_ABSTRACT) RUN_SCRIPT=$(CURDIR)/flow/fabric/report_timing.tcl
+
+# the tree from the clk and hclk pins, the fences lifted, then repair against budgets that follow the tree
+$(FABRIC_STAMPS)/cts.hash: $(FABRIC_WORK)/placed.odb FORCE
+	$(call fabric_hash,$(FABRIC_WORK)/placed.odb $(FABRIC_CONFIG) $(FABRIC_BACK_END) constraints/hvr_fabric.sdc \
+	  flow/fabric/pre_cts.tcl flow/fabric/clock_trunk.tcl flow/fabric/post_cts.tcl \
+	  flow/fabric/report_timing.tcl)
+
+$(FABRIC_WORK)/cts.odb: $(FABRIC_STAMPS)/cts.hash
+	$(FABRIC_BACK_END_ORFS) do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+	cp $(FABRIC_RESULTS)/4_cts.odb $@
+	cp $(FABRIC_RESULTS)/4_cts.sdc $(FABRIC_WORK)/cts.sdc
+	$(FABRIC_REPORT) FABRIC_ODB=$@ FABRIC_SDC=$(FABRIC_WORK)/cts.sdc FABRIC_TREE=1 \
+	  FABRIC_TIMING=$(FABRIC_REPORTS)/cts_timing.txt RUN_LOG_NAME_STEM=4_timing run >/dev/null
+	grep -E '^(wns|tns|endpoints|whs)' $(FABRIC_REPORTS)/cts_timing.txt
+
+# global route, repair on its parasitics, antennas
+$(FABRIC_STAMPS)/grt.hash: $(FABRIC_WORK)/cts.odb FORCE
+	$(call fabric_hash,$(FABRIC_WORK)/cts.odb $(FABRIC_CONFIG) $(FABRIC_BACK_END) flow/fabric/pre_global_route.tcl)
+
+$(FABRIC_WORK)/global_routed.odb: $(FABRIC_STAMPS)/grt.hash
+	$(FABRIC_BACK_END_ORFS) do-5_1_grt
+	cp $(FABRIC_RESULTS)/5_1_grt.odb $@
+	$(FABRIC_REPORT) FABRIC_ODB=$@ FABRIC_SDC=$(FABRIC_WORK)/cts.sdc FABRIC_TREE=1 FABRIC_PARASITICS=global_routing \
+	  FABRIC_TIMING=$(FABRIC_REPORTS)/grt_timing.txt RUN_LOG_NAME_STEM=5_1_timing run >/dev/null
+	grep -E '^(wns|tns|endpoints|whs)' $(FABRIC_REPORTS)/grt_timing.txt
+	grep -A 12 GRT-0096 $(FABRIC_LOGS)/5_1_grt.log | grep -E '^(Layer|M[0-9]|Total)' | tail -9
+
+# detailed route, filler cells, final database and GDS with the tiles' GDS merged
+$(FABRIC_STAMPS)/route.hash: $(FABRIC_WORK)/global_routed.odb FORCE
+	$(call fabric_hash,$(FABRIC_WORK)/global_routed.odb $(FABRIC_CONFIG) $(FABRIC_BACK_END) \
+	  flow/fabric/pre_final_report.tcl $(abspath $(BUILD))/tile/final.gds)
+
+$(FABRIC_WORK)/final.odb: $(FABRIC_STAMPS)/route.hash
+	$(FABRIC_BACK_END_ORFS) ADDITIONAL_GDS=$(abspath $(BUILD))/tile/final.gds \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	cp $(FABRIC_RESULTS)/6_final.gds $(FABRIC_WORK)/final.gds
+	cp $(FABRIC_RESULTS)/6_final.odb $@
+	$(FABRIC_REPORT) FABRIC_ODB=$@ FABRIC_SDC=$(FABRIC_WORK)/cts.sdc FABRIC_TREE=1 FABRIC_PARASITICS=extraction \
+	  FABRIC_TIMING=$(FABRIC_REPORTS)/final_timing.txt RUN_LOG_NAME_STEM=6_timing run >/dev/null
+	grep -E '^(wns|tns|endpoints|whs)' $(FABRIC_REPORTS)/final_timing.txt
+
+# views for the pipeline: Liberty one corner a session, netlist, SPEF of the top's own nets, SDC, GDS
+FABRIC_VIEWS := $(FABRIC_WORK)/views
+
+$(FABRIC_VIEWS)/hvr_fabric.lef: $(FABRIC_WORK)/final.odb constraints/hvr_fabric.sdc flow/fabric/views.tcl
+	mkdir -p $(FABRIC_VIEWS)
+	for corner in slow fast typical; do \
+	  $(FABRIC_BACK_END_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fabric/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    FABRIC_ODB=$< FABRIC_CORNER=$$corner FABRIC_VIEWS=$(FABRIC_VIEWS) >/dev/null || exit 1; \
+	done
+	cp $(FABRIC_WORK)/final.gds $(FABRIC_VIEWS)/hvr_fabric.gds
+	cp constraints/hvr_fabric.sdc $(FABRIC_VIEWS)/hvr_fabric.sdc
+	cd $(FABRIC_VIEWS) && test -s hvr_fabric.v && grep -q 'PIN VDD' hvr_fabric.lef && \
+	  for corner in slow fast typical; do test -s hvr_fabric_$$corner.lib && test -s hvr_fabric_$$corner.spef || exit 1; done
+	ls -l $(FABRIC_VIEWS)
+
+fabric-views: $(FABRIC_VIEWS)/hvr_fabric.lef
 
 # floorplan and placement held to the plan
 check-fabric-floorplan: $(FABRIC_WORK)/placed.odb

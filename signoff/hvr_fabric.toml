@@ -15,12 +15,12 @@ sdc = ["constraints/hvr_fabric.sdc"]
 name = "shift"
 sdc = ["constraints/hvr_fabric.sdc"]
 
-# the tile's views; until the tile is routed they are cut from its placed database
+# the routed tile's views, Liberty written one corner a session
 [[macro]]
 name = "hvr_tile"
-lef = "build/fabric/abstract/hvr_tile.lef"
+lef = "build/tile/views/hvr_tile.lef"
 gds = "build/tile/final.gds"
-lib = { slow = "build/fabric/abstract/hvr_tile_slow.lib", typical = "build/fabric/abstract/hvr_tile_typical.lib", fast = "build/fabric/abstract/hvr_tile_fast.lib" }
+lib = { slow = "build/tile/views/hvr_tile_slow.lib", typical = "build/tile/views/hvr_tile_typical.lib", fast = "build/tile/views/hvr_tile_fast.lib" }
 
 # drivers and loads of the neighbouring blocks, reasoned in the specification
 [[timing.port]]

@@ -1,11 +1,33 @@
-# both corners, ideal clocks, placement parasitics, the tiles by their preliminary views
+# both corners; ideal clocks and placement parasitics until the tree is built
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(FABRIC_ODB)
-read_sdc $::env(FABRIC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+set parasitics placement
+if {[info exists ::env(FABRIC_PARASITICS)]} {
+    set parasitics $::env(FABRIC_PARASITICS)
+}
+set tree [expr {[info exists ::env(FABRIC_TREE)] && $::env(FABRIC_TREE)}]
+if {$parasitics eq "placement"} {
+    if {$tree} {
+        set_wire_rc -clock -layers {M5 M6}
+    }
+    estimate_parasitics -placement
+} elseif {$parasitics eq "global_routing"} {
+    estimate_parasitics -global_routing
+} else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
+if {$tree} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(FABRIC_SDC)
+if {$tree} {
+    set_propagated_clock [all_clocks]
+}
 
 set out [open $::env(FABRIC_TIMING) w]
 puts $out [format "wns %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
@@ -30,3 +52,19 @@ section "staging to configuration pins" -to [get_pins gen_tile*.tile/cfg_*]
 section "counters" -to [get_cells block_counters.*]
 section "header spine" -through [get_pins gen_tile*.tile/hv_out_data*]
 section "endpoints" -group_path_count 20 -endpoint_path_count 1 -format end
+
+proc hold_section {title args} {
+    set out [open $::env(FABRIC_TIMING) a]
+    puts $out "\n$title"
+    close $out
+    report_checks -path_delay min -corner fast -fields {fanout cap slew} -digits 1 {*}$args >>$::env(FABRIC_TIMING)
+}
+
+hold_section "worst hold"
+if {$tree} {
+    set out [open $::env(FABRIC_TIMING) a]
+    puts $out "\nclock skew"
+    close $out
+    report_clock_skew -digits 1 >>$::env(FABRIC_TIMING)
+    report_clock_latency -digits 1 >>$::env(FABRIC_TIMING)
+}

@@ -1,0 +1,9 @@
+# The strip's wires run mostly east to west between the staging and the tiles' south pins, and the M7
+# straps of the grid take a tenth of the top layer.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M7 0.2
+
+# clock nets where the tree was estimated
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
