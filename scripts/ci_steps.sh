@@ -37,11 +37,11 @@ step() {
 flow_branch=$!
 
 (
-    step tile-function signoff run signoff/hvr_tile.toml --only lock,design,bench,mutants -j 3 --out "$build/ci/signoff-tile"
+    step tile-function signoff run signoff/hvr_tile.toml --only lock,design,bench,coverage,mutants -j 3 --out "$build/ci/signoff-tile"
 ) >"$logs/branch-tile.txt" 2>&1 &
 tile_branch=$!
 
-step fabric-function signoff run signoff/hvr_fabric.toml --only lock,design,bench,mutants -j 4 --out "$build/ci/signoff-fabric"
+step fabric-function signoff run signoff/hvr_fabric.toml --only lock,design,bench,coverage,mutants -j 4 --out "$build/ci/signoff-fabric"
 step fabric-synth make fabric-synth THREADS=4
 step fabric-early make fabric-early
 step reset-four-state make reset-four-state
