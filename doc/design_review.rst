@@ -180,6 +180,11 @@ Findings from the runs
        the bridge, because a reset could start while the echo of the previous one was still high. Resets of
        8 and 16 cycles did not. The minimum lengths of 6 ``clk`` and 1 ``hclk`` cycles pass the bench, which
        does not repeat resets within one round trip of the handshake.
-     - None yet. The specification gives no minimum time between two resets.
-     - no run
-     - open
+     - The specification sets a minimum high time between two resets of one port, so that the echo of the
+       first has fallen before the next starts: 41 ``clk`` cycles (34.2 ns) for ``rst_n`` and 9 ``hclk``
+       cycles (30.0 ns) for ``hresetn``.
+     - ``test=min_reset``: pairs of minimum-length resets of each port at exactly that spacing, with a
+       write and a read of one staging word taken whenever the slave allows, and the word read back once
+       the bridge is idle. The simulated synchronizers always take two edges, so the run passes at shorter
+       spacings as well. The failure needs the three-edge worst case of a crossing
+     - fixed in the specification

@@ -173,7 +173,7 @@ pipeline stages, the same number for every tile, so that the whole core domain l
 
 Either reset, asserted alone, returns both halves of the register bridge to idle. Each half stays in reset until
 the other half has seen its reset and answered, so that no access is repeated or answered twice. The minimum
-lengths of the resets are given in the specification.
+length of each reset, and the minimum time between two resets of one port, are given in the specification.
 
 AHB-Lite slave
 --------------

@@ -296,8 +296,9 @@ in reset and is cleared only once its echo through the fabric domain has been se
 ``hresetn`` is low and is cleared only once its echo through the core domain has been seen. Each half of the
 bridge is in reset while its own request or the other side's request is seen, and clears its toggle only
 while the other half is known to ignore it. A half therefore leaves reset only after the other half has been
-reset and its cleared toggle has crossed back (review finding R5). A reset that arrives while the echo of the
-previous one is still high is kept pending until that echo has fallen.
+reset and its cleared toggle has crossed back (review finding R5). A half cannot tell the echo of the previous
+reset from that of the current one, so two resets of one port must be spaced as derived under Time between
+resets (review finding L4).
 
 .. list-table::
    :header-rows: 1
@@ -333,12 +334,18 @@ Minimum reset lengths
    * - Reset
      - Minimum low time
      - Set by
+     - Minimum high time between two resets
    * - ``rst_n``
      - 6 ``clk`` cycles (5.0 ns)
      - the blocked-write reduction, which the reset must flush
+     - 41 ``clk`` cycles (34.2 ns)
    * - ``hresetn``
      - 1 ``hclk`` cycle (3,333 ps)
      - one ``hclk`` edge that samples it low
+     - 9 ``hclk`` cycles (30.0 ns)
+
+The high time is counted from the rise of one reset to the fall of the next reset on the same port. Its
+derivation follows the release timing below.
 
 ``rst_n`` is sampled by the synchronizer's first flop. A low level of n ``clk`` periods is sampled low
 cleanly by at least n - 1 edges, because only the edges nearest its two transitions can go metastable. The
@@ -412,6 +419,62 @@ more after ``rst_n`` rises is therefore answered OKAY, after the wait states of 
 After ``hresetn`` alone, F_req takes at most 3c to reach the core domain, 1c for its echo, 3h to bring the echo
 back and 2h to clear, so the transfer sampled at the first ``hclk`` edge after ``hresetn`` rises waits at most
 4c + 5h = 20.0 ns before the bridge takes it.
+
+Time between resets
+~~~~~~~~~~~~~~~~~~~
+
+Each half of the bridge clears its request flag once it sees the echo of that flag from the other domain. An
+echo of the previous reset that is still high when a new reset of the same port ends is taken as the answer
+to the new request, and the half leaves reset before the other half has seen that request. Two failures
+follow.
+
+- ``rst_n``: the core half leaves reset while the fabric half still holds the request toggle of a transfer
+  that it took between the two resets. The core half carries that access out again, or carries it out while
+  the slave answers it with ERROR.
+- ``hresetn``: the fabric half can take a transfer while the core half still holds the acknowledge toggle of
+  an earlier access. The fabric half then answers the new transfer at once, without carrying it out.
+
+A reset must therefore not start before the echo of the previous reset of its port has fallen. The longest
+time to that fall follows a reset of minimum length, because a longer reset ends its handshake no later
+after its rise.
+
+.. list-table:: ``rst_n``, from its rise
+   :header-rows: 1
+
+   * - Step
+     - Worst case
+   * - cleared C_req seen in the fabric domain, after a reset of 6c (Release)
+     - 6c + 7h
+   * - echo registered low
+     - 1h
+   * - fallen echo seen in the core domain
+     - 3c
+
+The sum is 9c + 8h = 34.2 ns, which is 41 ``clk`` cycles because h is four times c. ``rst_n`` must therefore
+stay high for at least 41 ``clk`` cycles between two resets. The figure takes no credit for the next reset
+itself. It passes the synchronizer and the reset pipeline and then holds the bridge for at least five
+cycles, so a stale echo could be used no earlier than ten ``clk`` cycles after ``rst_n`` falls. That margin
+covers any difference between the two clocks' real periods and their nominal ratio.
+
+.. list-table:: ``hresetn``, from the first ``hclk`` edge that samples it high
+   :header-rows: 1
+
+   * - Step
+     - Worst case
+   * - F_req cleared, 4c + 5h after the edge that samples ``hresetn`` low, with one low cycle
+     - 4c + 4h
+   * - cleared F_req seen in the core domain
+     - 3c
+   * - echo registered low
+     - 1c
+   * - fallen echo seen in the fabric domain
+     - 3h
+
+The sum is 8c + 7h = 30.0 ns, which is nine ``hclk`` periods because h is four times c. The echo changes
+only at an ``hclk`` edge, so it has fallen by the ninth edge after the first edge that samples ``hresetn``
+high. ``hresetn`` must therefore stay high for at least 9 ``hclk`` cycles between two resets. The next reset
+is then sampled low no earlier than the edge at which the echo falls, and F_req is cleared no earlier than
+the edge after it.
 
 Floorplan
 ---------
@@ -751,6 +814,10 @@ Derived figures
      - 6 ``clk`` cycles
    * - ``hresetn`` minimum low
      - 1 ``hclk`` cycle
+   * - ``rst_n`` minimum high between two resets
+     - 41 ``clk`` cycles (34.2 ns)
+   * - ``hresetn`` minimum high between two resets
+     - 9 ``hclk`` cycles (30.0 ns)
    * - First accepted vector after ``rst_n`` rises
      - the one sampled at the seventh rising ``clk`` edge
    * - First transfer answered OKAY after ``rst_n`` rises

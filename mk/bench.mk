@@ -79,3 +79,20 @@ check-bench-fails:
 	[ $$verdict = FAIL ] && grep -q 'BENCH FAIL workload: hv_out_tenant' $(BENCH_BAD)/run.log
 
 CHECK_FAILURE_TARGETS += check-bench-fails
+
+# a slave whose hresp and hrdata ignore hresetn must fail the run that resets in each kind of response cycle
+BENCH_RESET_BAD := $(BENCH_WORK)/reset_bad
+
+check-bench-reset-fails:
+	test -f $(ASAP7_CELL_MODEL)
+	mkdir -p $(BENCH_RESET_BAD)
+	sed -f tests/cases/ahb_outputs_ungated.sed rtl/hvr_ahb_slave.sv >$(BENCH_RESET_BAD)/hvr_ahb_slave.sv
+	grep -q '^  assign hresp = error;$$' $(BENCH_RESET_BAD)/hvr_ahb_slave.sv
+	grep -q '^  assign hrdata = read_data;$$' $(BENCH_RESET_BAD)/hvr_ahb_slave.sv
+	$(BENCH_VERILATOR) -Mdir $(BENCH_RESET_BAD)/obj $(filter-out rtl/hvr_ahb_slave.sv,$(BENCH_RTL)) \
+	  $(BENCH_RESET_BAD)/hvr_ahb_slave.sv -v $(ASAP7_CELL_MODEL) $(BENCH_FILES) >$(BENCH_RESET_BAD)/build.log 2>&1
+	@$(call bench_judge,$(BENCH_RESET_BAD)/obj/V$(BENCH_TOP),+test=fabric_reset,$(BENCH_RESET_BAD)/run.log); \
+	grep -m 1 'BENCH FAIL' $(BENCH_RESET_BAD)/run.log; \
+	[ $$verdict = FAIL ] && grep -q 'BENCH FAIL fabric_reset: slave outputs while hresetn is low' $(BENCH_RESET_BAD)/run.log
+
+CHECK_FAILURE_TARGETS += check-bench-reset-fails

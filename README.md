@@ -55,8 +55,6 @@ Open:
 - Not yet written or run: the per-placement IR report, insertion and skew from the fabric's `clk` port to every
   tile flop, flat timing of the fabric with eight routed tiles, the hand-off targets of the Makefile, and
   `make signoff`.
-- The minimum reset lengths (6 `clk` and 1 `hclk` cycles) pass the bench. The specification gives no minimum
-  time between two resets (design review, finding L4).
 
 ## Layout of the repository
 
