@@ -7,8 +7,10 @@ FABRIC_OUTLINE := $(FABRIC_WORK)/outline.mk
 FABRIC_REPORTS := $(FABRIC_WORK)/project
 FABRIC_ABSTRACT := $(FABRIC_WORK)/abstract
 
-# the fabric runs on four threads whatever THREADS says, so that its runs repeat exactly
+# the fabric runs on four threads whatever THREADS says, so that its runs repeat exactly; the clock tree
+# and routing on ten, since detailed routing of the top takes most of its time
 FABRIC_THREADS := 4
+FABRIC_ROUTE_THREADS := 10
 
 # the platform's list replaces any from config.mk, so it goes on the command line; DFFHQx4 has no scan twin
 FABRIC_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
@@ -22,7 +24,7 @@ FABRIC_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 FABRIC_OPENROAD = openroad -exit -no_init -threads $(FABRIC_THREADS)
 
-FABRIC_SETTINGS := threads=$(FABRIC_THREADS) dont_use=$(FABRIC_DONT_USE)
+FABRIC_SETTINGS := threads=$(FABRIC_THREADS) route_threads=$(FABRIC_ROUTE_THREADS) dont_use=$(FABRIC_DONT_USE)
 
 # the routed tile's views, Liberty written one corner a session; the tile flow makes them when asked
 FABRIC_TILE_VIEWS ?= $(abspath $(BUILD))/tile/views
@@ -124,7 +126,7 @@ FABRIC_BACK_END_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(FABRIC_WORK) \
   FABRIC_OUTLINE_FILE=$(FABRIC_OUTLINE) \
   FABRIC_ABSTRACT=$(FABRIC_ABSTRACT) \
-  NUM_CORES=$(FABRIC_THREADS) \
+  NUM_CORES=$(FABRIC_ROUTE_THREADS) \
   DONT_USE_CELLS='$(FABRIC_DONT_USE)'
 
 FABRIC_REPORT = $(FABRIC_ORFS) FABRIC_ABSTRACT=$(FABRIC_ABSTRACT) RUN_SCRIPT=$(CURDIR)/flow/fabric/report_timing.tcl
