@@ -13,7 +13,8 @@ SCAN_FAILS_NETLIST ?= $(firstword $(wildcard $(SCAN_NETLIST) $(abspath $(BUILD))
 
 SCAN_SHIFT = python3 scripts/scan_shift.py --platform $(CHECKS_SIM_PLATFORM) --threads $(CHECKS_SIM_THREADS)
 
-.PHONY: reset-four-state check-reset-four-state-fails scan-shift scan-shift-fabric check-scan-shift-fails
+.PHONY: reset-four-state check-reset-four-state-fails scan-shift scan-shift-fabric check-scan-shift-fails \
+  check-scan-shift-fabric-fails
 
 # no control output unknown after resets of minimum length, in Icarus
 reset-four-state:
@@ -35,7 +36,7 @@ scan-shift:
 
 scan-shift-fabric:
 	$(SCAN_SHIFT) --netlist $(SCAN_FABRIC_NETLIST) --block $(SCAN_FABRIC_TILE) --top hvr_fabric --chains 17 \
-	  --clocks clk,hclk --work $(CHECKS_SIM_WORK)/scan_fabric
+	  --clocks clk,hclk --chain-clock 16=hclk --work $(CHECKS_SIM_WORK)/scan_fabric
 
 # a tile netlist with one scan input tied low must fail, in the trace and in the shift
 check-scan-shift-fails:
@@ -48,3 +49,15 @@ check-scan-shift-fails:
 	grep -F 'scan_shift: FAIL' $(CHECKS_SIM_WORK)/scan_fails.txt
 
 CHECK_FAILURE_TARGETS += check-scan-shift-fails
+
+# A fabric netlist whose hclk chain is cut at a synchronizer's second stage must fail. It needs the placed
+# fabric database, which CI does not build, so it is not among the failure cases that CI runs.
+check-scan-shift-fabric-fails:
+	mkdir -p $(CHECKS_SIM_WORK)
+	! $(SCAN_SHIFT) --netlist $(SCAN_FABRIC_NETLIST) --block $(SCAN_FABRIC_TILE) \
+	  --edit tests/cases/scan_fabric_chain_cut.sed --top hvr_fabric --chains 17 --clocks clk,hclk \
+	  --chain-clock 16=hclk --work $(CHECKS_SIM_WORK)/scan_fabric_fails >$(CHECKS_SIM_WORK)/scan_fabric_fails.txt 2>&1
+	grep -E 'FAIL chain 16 of hvr_fabric ends at net .* after [0-9]+ flops' $(CHECKS_SIM_WORK)/scan_fabric_fails.txt
+	grep -E 'scan flops of hvr_fabric are on no chain' $(CHECKS_SIM_WORK)/scan_fabric_fails.txt
+	grep -E 'hvr_fabric chain 16: FAIL.*pattern not found at the output' $(CHECKS_SIM_WORK)/scan_fabric_fails.txt
+	grep -F 'scan_shift: FAIL' $(CHECKS_SIM_WORK)/scan_fabric_fails.txt

@@ -104,7 +104,8 @@ $(FABRIC_WORK)/floorplan.odb: $(FABRIC_STAMPS)/floorplan.hash
 # and hold at the slow and fast corners
 $(FABRIC_STAMPS)/place.hash: $(FABRIC_WORK)/floorplan.odb FORCE
 	$(call fabric_hash,$(FABRIC_WORK)/floorplan.odb $(FABRIC_WORK)/floorplan.sdc $(FABRIC_CONFIG) \
-	  flow/fabric/pre_detail_place.tcl flow/fabric/report_timing.tcl)
+	  flow/fabric/pre_detail_place.tcl flow/fabric/report_timing.tcl \
+	  flow/fabric/post_global_place.tcl flow/fabric/scan_stitch.tcl)
 
 $(FABRIC_WORK)/placed.odb: $(FABRIC_STAMPS)/place.hash
 	$(FABRIC_ORFS) FABRIC_ABSTRACT=$(FABRIC_ABSTRACT) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \

@@ -62,6 +62,8 @@ export MACRO_ROWS_HALO_Y = 1.08
 # The placer's own buffers would join no fence and be pushed out of the fences far from their loads, so
 # timing repair waits for the resizer, after which those buffers join the fence they stand in.
 export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(FABRIC_FLOW)/post_global_place.tcl
+export SCAN_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
 export PRE_DETAIL_PLACE_TCL = $(FABRIC_FLOW)/pre_detail_place.tcl
 # Repair buffers on the long scan and header wires can land over a tile, up to 60 um from a row.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 250}
