@@ -98,6 +98,75 @@ most 100 ps, in both modes and at both the slow and the fast corner. The measure
 record under ``runs/``. Each match-action stage must take its clock with the same insertion as the tile
 beneath it, since the two exchange key and result in every cycle.
 
+Flat timing and clock reports
+-----------------------------
+
+``make flat-timing`` times the fabric flat, with each of the eight tile instances by the tile's own netlist and
+parasitics, and ``make clock-insertion`` reports the clock insertion and skew from the same runs. There is one
+OpenSTA session for each mode (``func``, ``shift``) and corner (slow, fast), and ``make -j 4`` runs the four
+side by side. Each session writes ``timing.txt`` and ``clock.txt`` under ``build/flat/MODE_CORNER/``. Both
+targets print the summary line and any FAIL line of each session, and exit nonzero unless every report passes.
+
+.. list-table:: Inputs of a session
+   :header-rows: 1
+
+   * - Input
+     - Default
+     - Make variable
+   * - Top netlist
+     - ``build/fabric/views/hvr_fabric.v``
+     - ``FLAT_TOP_NETLIST``
+   * - Top parasitics
+     - ``build/fabric/views/hvr_fabric_slow.spef`` and ``hvr_fabric_fast.spef``
+     - ``FLAT_TOP_SPEF_slow``, ``FLAT_TOP_SPEF_fast``
+   * - Tile netlist
+     - ``build/tile/views/hvr_tile.v``
+     - ``FLAT_TILE_NETLIST``
+   * - Tile parasitics, read for each instance with ``read_spef -path``
+     - ``build/tile/views/hvr_tile_slow.spef`` and ``hvr_tile_fast.spef``
+     - ``FLAT_TILE_SPEF_slow``, ``FLAT_TILE_SPEF_fast``
+   * - Constraints
+     - ``constraints/hvr_fabric.sdc`` with ``SIGNOFF_MODE`` set to the mode
+     -
+   * - Cells
+     - the kit's LVT and RVT Liberty of the corner alone, SS or FF, from ``$FLOW_HOME/platforms/asap7/lib/NLDM``
+     -
+   * - Limits
+     - the specification's 595 ps of insertion and 100 ps of skew
+     - ``FLAT_INSERTION_LIMIT``, ``FLAT_SKEW_LIMIT``
+
+``FLAT_TOP_VIEWS`` and ``FLAT_TILE_VIEWS`` move the default folder of one level's views.
+
+Clocks are propagated, and the SDC counts the port budgets from the mean clock arrival over every register of
+the flat fabric. In ``shift`` the constant 1 is held on the scan enable of every flop and not on ``scan_en``,
+because the timer passes no rising edge through a clock gate whose test enable is held at 1 (review finding
+R10). The gates are open in shift either way.
+
+.. list-table:: Reports of a session
+   :header-rows: 1
+
+   * - Report
+     - Contents
+     - Fails when
+   * - ``timing.txt``
+     - setup and hold WNS, TNS and failing endpoints, and for setup and for hold the worst path of each path
+       group and its 20 worst endpoints
+     - a setup or hold slack is negative
+   * - ``clock.txt``
+     - for each tile and for the top's own flops on ``clk``, the number of flops, the smallest and largest
+       insertion and the skew, then the same over all of them, and the ten earliest and ten latest flops
+     - the largest insertion is above 595 ps, or the skew over all flops is above 100 ps
+
+A flop's insertion is the late arrival of the rising ``clk`` edge at its clock pin, with the SDC's derate of
+5%, counted from the edge at the input of the driving cell that the SDC puts on ``clk``. The skew is the
+largest insertion less the smallest. Both reports also fail when an input is missing or empty, when a loaded
+net has no parasitics or only part of them, when a register has no clock arrival, or when the session stops.
+A FAIL line names the cause, or the step at which the session stopped.
+
+Before the top is routed, ``FLAT_TOP_ODB`` may name a placed database of the top in place of its views. The
+top's netlist is then written from the database and its wires are estimated from placement. Every report of
+such a run says so, and its figures are not results. Record flat-dev-1 gives the run time of the sessions.
+
 Ports and neighbours
 --------------------
 

@@ -523,8 +523,10 @@ from its pin. ``hclk`` reaches only the fabric-domain logic at the middle of the
      - 100 ps
      - 30 ps
 
-The top's own core-domain flops in the strip are balanced to the tiles' flops, because they exchange
-configuration and blocked counts with them in every cycle.
+The limits of 595 ps on insertion from the ``clk`` pin and 100 ps on skew hold in ``func`` and ``shift`` at the
+slow and the fast corner. The top's own core-domain flops in the strip are balanced to the tiles' flops,
+because they exchange configuration and blocked counts with them in every cycle, so the skew is taken over
+both. The integration notes describe the report that measures them.
 
 Timing budgets
 --------------

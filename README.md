@@ -52,9 +52,9 @@ Open:
   bus's reset to its east end. The staging read select and the configuration path now start from registers
   (fabric-place-0 to fabric-place-1).
 - The top has no clock tree, routing, GDS or sign-off run yet, and its scan chains are not stitched.
-- Not yet written or run: the per-placement IR report, insertion and skew from the fabric's `clk` port to every
-  tile flop, flat timing of the fabric with eight routed tiles, the hand-off targets of the Makefile, and
-  `make signoff`.
+- Not yet written or run: the per-placement IR report, the hand-off targets of the Makefile, and `make signoff`.
+  Flat timing of the fabric and the insertion and skew from its `clk` port to every flop are written, and have
+  run only on the placed top without a clock tree (flat-dev-1). They wait for the routed top.
 - The minimum reset lengths (6 `clk` and 1 `hclk` cycles) pass the bench. The specification gives no minimum
   time between two resets (design review, finding L4).
 
@@ -85,6 +85,7 @@ The project needs the tools of this machine: OpenROAD and OpenROAD-flow-scripts 
 | `make lint`, `make bench` | Verilator lint, and every bench run as the sign-off command runs it |
 | `make tile-place`, `make fabric-place` | a level through placement |
 | `make tile-route`, `make tile-views` | the tile to GDS, and its LEF, Liberty per corner, netlist, SPEF and SDC |
+| `make flat-timing`, `make clock-insertion` | setup and hold of the fabric flat with all eight tiles, and clock insertion and skew from `clk` to every flop, in both modes at both corners (`-j 4` runs the four sessions side by side) |
 | `signoff run signoff/hvr_tile.toml` | the tile's sign-off, on the routed tile |
 
 `build/` holds every result. It may be a link to a cache folder.
