@@ -107,3 +107,14 @@ the fast corner, both in ps. Records of single runs are the other pages in this 
      - not routed
      - not routed
      - 5,686.2 (synthesized)
+   * - flat-dev-1
+     - 71fb2a3
+     - fabric, flat
+     - flat timing and clock report of the placed top without a clock tree, with estimated wires, and eight
+       routed tiles (development)
+     - -5,714.4
+     - -25,000,985.4
+     - -4,106.2
+     - not routed
+     - not routed
+     - not measured
