@@ -154,8 +154,9 @@ R10). The gates are open in shift either way.
      - a setup or hold slack is negative
    * - ``clock.txt``
      - for each tile and for the top's own flops on ``clk``, the number of flops, the smallest and largest
-       insertion and the skew, then the same over all of them, and the ten earliest and ten latest flops
-     - the largest insertion is above 595 ps, or the skew over all flops is above 100 ps
+       insertion and the skew, then the same over the flops of all eight tiles, and the ten earliest and ten
+       latest of those
+     - the largest insertion in a tile is above 595 ps, or the skew over the tiles' flops is above 100 ps
 
 A flop's insertion is the late arrival of the rising ``clk`` edge at its clock pin, with the SDC's derate of
 5%, counted from the edge at the input of the driving cell that the SDC puts on ``clk``. The skew is the

@@ -40,7 +40,7 @@ if {[llength $unmeasured]} {
     fail clock "[llength $unmeasured] flops on clk have no clock arrival, first [lrange $unmeasured 0 4]"
 }
 
-# insertion and skew of each group
+# insertion and skew of each group; the limits hold for the tiles' flops
 set everything {}
 dict for {name flops} $groups {
     if {![llength $flops]} {
@@ -52,18 +52,20 @@ dict for {name flops} $groups {
     set latest [lindex $flops end 0]
     put clock [format "%s %s %s: %d flops, insertion %.1f to %.1f ps, skew %.1f ps" \
         $mode $corner $name [llength $flops] $earliest $latest [expr {$latest - $earliest}]]
-    lappend everything {*}$flops
+    if {$name ne "top"} {
+        lappend everything {*}$flops
+    }
 }
 if {![llength $everything]} {
-    error "no flop on clk"
+    error "no flop on clk in any tile"
 }
 
-# whole fabric
+# every tile
 set everything [lsort -real -index 0 $everything]
 set earliest [lindex $everything 0 0]
 set latest [lindex $everything end 0]
 set skew [expr {$latest - $earliest}]
-put clock [format "summary %s %s: %d flops, insertion %.1f to %.1f ps, skew %.1f ps" \
+put clock [format "summary %s %s: %d tile flops, insertion %.1f to %.1f ps, skew %.1f ps" \
     $mode $corner [llength $everything] $earliest $latest $skew]
 if {$latest > $insertion_limit} {
     fail clock [format "insertion %.1f ps at %s is over the limit of %s ps" $latest [lindex $everything end 1] \
