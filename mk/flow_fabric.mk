@@ -47,7 +47,7 @@ FABRIC_FLOORPLAN_SCRIPTS := flow/fabric/scan_swap.tcl flow/fabric/outline.tcl fl
 FABRIC_ABSTRACT_VIEWS := $(FABRIC_ABSTRACT)/hvr_tile.lef $(FABRIC_ABSTRACT)/hvr_tile_slow.lib \
   $(FABRIC_ABSTRACT)/hvr_tile_typical.lib $(FABRIC_ABSTRACT)/hvr_tile_fast.lib
 
-.PHONY: fabric-views fabric-synth fabric-abstract fabric-floorplan fabric-place fabric-cts fabric-grt fabric-route fabric-early fabric-sources fabric-grid-sizing \
+.PHONY: fabric-sources-record fabric-views fabric-synth fabric-abstract fabric-floorplan fabric-place fabric-cts fabric-grt fabric-route fabric-early fabric-sources fabric-grid-sizing \
   check-fabric-floorplan check-fabric-floorplan-fails check-fabric-grid-sizing-fails FORCE
 
 fabric-synth: $(FABRIC_WORK)/synth.v
@@ -228,6 +228,15 @@ fabric-sources: $(FABRIC_WORK)/floorplan.odb
 	FABRIC_ODB=$(FABRIC_WORK)/floorplan.odb FABRIC_SUPPLY_VOLTS=0.7 \
 	  FABRIC_SOURCES_TOML=$(FABRIC_WORK)/sources/power_sources.toml FABRIC_SOURCES_DIR=$(FABRIC_WORK)/sources \
 	  $(FABRIC_OPENROAD) flow/fabric/bump_sources.tcl
+
+# sign-off's supply sources, committed beside the configuration
+signoff/hvr_fabric_sources.toml: $(FABRIC_WORK)/sources/power_sources.toml
+	{ echo '# written by make fabric-sources-record from flow/fabric/bump_sources.tcl on the fabric'"'"'s floorplan'; cat $<; } >$@
+
+$(FABRIC_WORK)/sources/power_sources.toml: $(FABRIC_WORK)/floorplan.odb flow/fabric/bump_sources.tcl
+	$(MAKE) fabric-sources
+
+fabric-sources-record: signoff/hvr_fabric_sources.toml
 
 # First sizing of M7 to M9: the peak workload's power estimated on the placed tile (eight times) and on the
 # placed top, then the closed-form drop between bumps with the sheet model's factor for the end tiles.

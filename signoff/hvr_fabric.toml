@@ -1,4 +1,4 @@
-include = "signoff/hvr_fabric.limits.toml"
+include = ["signoff/hvr_fabric.limits.toml", "signoff/hvr_fabric_sources.toml"]
 design = "designs/hvr_fabric.json"
 patience = 3
 

@@ -1,0 +1,13 @@
+# hand-off views of both levels, then the sign-off command on each level and the project's own checks
+.PHONY: views signoff signoff-own-checks
+
+views: tile-views fabric-views
+
+signoff: views tile-feed-points
+	signoff run signoff/hvr_tile.toml -j $(THREADS)
+	signoff run signoff/hvr_fabric.toml -j $(THREADS)
+	$(MAKE) signoff-own-checks
+
+SIGNOFF_OWN_CHECKS := scan-shift scan-shift-fabric reset-four-state flat-timing clock-insertion
+
+signoff-own-checks: $(SIGNOFF_OWN_CHECKS)
