@@ -254,13 +254,104 @@ hold repair through open clock gates (review finding R10).
 Scan
 ----
 
-Every flop is a scan flop. A tile has 16 chains, entering on the west edge and leaving on the east edge.
-With ``TENANTS`` at 6 the first synthesis gives a tile about 7,000 flops, so a chain holds about 440 of them
-in each tile. Chain c of the fabric runs through tile 0 to tile 7 in order across the channels and then
-through the strip's core-domain flops, about 4,100 flops in all. The fabric has 17 chains: chains 0 to 15 on
-``clk`` and chain 16 on ``hclk``, which holds the fabric-domain flops. No chain mixes clocks or ends on the
-first stage of a synchronizer. Every clock gate takes ``scan_en`` on its test enable. The kit's scan flop has
-only an inverted output, so data inverts at each flop along a chain.
+Every flop is a scan flop. A tile has 16 chains, entering on the west edge and leaving on the east edge, with
+439 or 440 of the tile's 7,029 flops each (record fabric-scan-1). The fabric has 17 chains. Each chain c from
+0 to 15 runs on ``clk`` from ``scan_in[c]`` into tile 0, and after each tile k it passes through a segment of
+the strip's core-domain flops under that tile before it enters tile k + 1, or ``scan_out[c]`` after tile 7.
+Chain 16 runs on ``hclk`` from ``scan_in[16]`` through the fabric-domain flops at the middle of the strip to
+``scan_out[16]``. No chain mixes clocks. Every clock gate takes ``scan_en`` on its test enable. The kit's scan
+flop has only an inverted output, so data inverts at each flop along a chain.
+
+The top's flops are stitched by location after global placement. The strip is divided into eight columns,
+one under each tile, that meet halfway across the channels. The core-domain flops of a column are split by
+height into 16 bands of equal count, and chain c takes band c, counted from the south. Its segment crosses
+the southern half of the band westward and the northern half eastward, so that it starts and ends at the
+channel where the chain leaves tile k and enters tile k + 1. The two stages of a synchronizer are stitched
+together, the first stage followed by its second stage. The first stage thus feeds only its own second
+stage in every mode, and no chain ends on a first stage. This holds for the reset synchronizer and for the
+six synchronizers of the register bridge, three on each clock.
+
+The chains below are those of record fabric-scan-1, which the scan shift simulation traced and shifted. In
+chains 3, 6, 9, 12 and 15 each tile holds 440 flops, and in the other core chains 439. A chain of odd length
+gives its bits inverted at ``scan_out``, and one of even length gives them true.
+
+.. list-table:: Fabric scan chains
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Strip flops
+     - Flops
+   * - 0
+     - ``clk``
+     - 683
+     - 4,195
+   * - 1
+     - ``clk``
+     - 685
+     - 4,197
+   * - 2
+     - ``clk``
+     - 686
+     - 4,198
+   * - 3
+     - ``clk``
+     - 682
+     - 4,202
+   * - 4
+     - ``clk``
+     - 684
+     - 4,196
+   * - 5
+     - ``clk``
+     - 686
+     - 4,198
+   * - 6
+     - ``clk``
+     - 682
+     - 4,202
+   * - 7
+     - ``clk``
+     - 687
+     - 4,199
+   * - 8
+     - ``clk``
+     - 683
+     - 4,195
+   * - 9
+     - ``clk``
+     - 682
+     - 4,202
+   * - 10
+     - ``clk``
+     - 686
+     - 4,198
+   * - 11
+     - ``clk``
+     - 685
+     - 4,197
+   * - 12
+     - ``clk``
+     - 682
+     - 4,202
+   * - 13
+     - ``clk``
+     - 686
+     - 4,198
+   * - 14
+     - ``clk``
+     - 685
+     - 4,197
+   * - 15
+     - ``clk``
+     - 687
+     - 4,207
+   * - 16
+     - ``hclk``
+     - 100
+     - 100
+
+The strip holds 10,951 core-domain and 100 fabric-domain flops, and the fabric 67,283 flops in all.
 
 The fabric's ``func`` constraints give the paths from ``scan_in[15:0]`` and to ``scan_out[15:0]`` a multicycle
 of twelve ``clk`` periods, which is the tester's 10 ns. This is safe for the following reason. A chain input

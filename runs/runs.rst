@@ -107,3 +107,13 @@ the fast corner, both in ps. Records of single runs are the other pages in this 
      - not routed
      - not routed
      - 5,686.2 (synthesized)
+   * - fabric-scan-1
+     - a3da53b
+     - fabric
+     - detailed placement with stitched chains, no timing repair
+     - -145.7
+     - -3,926.3
+     - -0.2
+     - not routed
+     - not routed
+     - 5,686.2 (synthesized)

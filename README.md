@@ -32,6 +32,7 @@ SIGNOFF PASS.
 | Static IR drop of the top | 1.2% per rail | not measured | |
 | Tile routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass | tile-signoff-1, -2 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, `ir` pending | tile-signoff-2, bdb4f48 |
+| Scan shift through every chain | every chain shifts its traced length | tile 16 chains of 439 to 440 flops, fabric 17 chains of 100 to 4,207 flops, all pass (placed fabric) | fabric-scan-1 |
 | Tile latency, header in to key out, result in to header out | at most 4 and 4 cycles | 3 and 2, by RTL assertion | bench |
 
 ## Status
@@ -51,7 +52,7 @@ Open:
   to the AHB-Lite outputs, which the interface requires to be gated in the same cycle, and the register
   bus's reset to its east end. The staging read select and the configuration path now start from registers
   (fabric-place-0 to fabric-place-1).
-- The top has no clock tree, routing, GDS or sign-off run yet, and its scan chains are not stitched.
+- The top has no clock tree, routing, GDS or sign-off run yet.
 - Not yet written or run: the per-placement IR report, insertion and skew from the fabric's `clk` port to every
   tile flop, flat timing of the fabric with eight routed tiles, the hand-off targets of the Makefile, and
   `make signoff`.
