@@ -32,6 +32,7 @@ SIGNOFF PASS.
 | Static IR drop of the top | 1.2% per rail | not measured | |
 | Tile routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass | tile-signoff-1, -2 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, `ir` pending | tile-signoff-2, bdb4f48 |
+| Scan shift through every chain | every chain shifts its traced length | tile 16 chains of 439 to 440 flops, fabric 17 chains of 100 to 4,207 flops, all pass (placed fabric) | fabric-scan-1 |
 | Tile latency, header in to key out, result in to header out | at most 4 and 4 cycles | 3 and 2, by RTL assertion | bench |
 
 ## Status
