@@ -678,9 +678,20 @@ from its pin. ``hclk`` reaches only the fabric-domain logic at the middle of the
      - 30 ps
 
 The limits of 595 ps on insertion from the ``clk`` pin and 100 ps on skew hold in ``func`` and ``shift`` at the
-slow and the fast corner. The top's own core-domain flops in the strip are balanced to the tiles' flops,
-because they exchange configuration and blocked counts with them in every cycle, so the skew is taken over
-both. The integration notes describe the report that measures them.
+slow and the fast corner, over the flops of all eight tiles. The top's own core-domain flops in the strip
+are balanced to the tiles' flops, because they exchange configuration and blocked counts with them in every
+cycle, and the report that the integration notes describe gives their insertion beside the tiles'.
+
+The trunk is a binary tree of BUFx12 buffers at the middle height of the strip. The root stands under the
+``clk`` pin, a repeater halves each 200 um run to the half buffers, and each half buffer drives two quarter
+buffers 100 um away. A quarter buffer drives the clock pins of the two tiles 50 um either side of it and one
+root buffer for the strip's ``clk`` sinks under each of those tiles, so every tile pin sees the same wire
+and the same four buffers. The tree builder works only below the strip roots, on ``hclk`` and on the output
+of every clock gate. It balances each clock gate's pin against the ungated flops beside it, which leaves the
+flops behind the gates about 100 ps later than the ungated ones at the slow corner. A step after the tree
+puts BUFx2 buffers in front of each early branch of a strip root until the mean arrival of its flops is
+within 12 ps of the latest branch, since the scan chains join both kinds of flop and each short hop between
+them would otherwise need a hold buffer.
 
 Timing budgets
 --------------

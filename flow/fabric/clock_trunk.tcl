@@ -1,8 +1,7 @@
 # The clk trunk is a binary tree of buffers along the middle of the strip, with equal wire from the
-# root to each quarter buffer, which drives the clock pins of the two tiles either side of it. The strip's
-# own clk sinks under each tile hang two buffers further down, on a tap and a root under which the tree
-# builder works as usual, so that they are clocked later than the tile pins by about the tile's own
-# insertion.
+# root to each quarter buffer, which drives the clock pins of the two tiles either side of it and a root
+# for the strip's own clk sinks under each of those tiles. The tree builder works under those roots as
+# usual, so the strip's flops come after the tile pins by about the tile's own insertion.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set row_height 270
@@ -37,11 +36,11 @@ foreach inst [$block getInsts] {
 if {[dict size $tiles] != 8} {
     error "clock trunk: [dict size $tiles] tiles found, 8 expected"
 }
-set tap_x {}
+set pin_x {}
 dict for {position tile} [lsort -stride 2 -integer $tiles] {
     set pin [$tile findITerm clk]
     set box [$pin getBBox]
-    lappend tap_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 
 # the middle of the strip, on a row
@@ -53,30 +52,26 @@ set ::trunk_y [expr {[$core yMin] + (([$core yMin] + $strip_top) / 2 - [$core yM
 set clock_net [[$block findBTerm clk] getNet]
 set sinks [$clock_net getITerms]
 
-# root under the port, then halves, quarters and eighths; the 200 um halves get a repeater midway
-set root_x [expr {([lindex $tap_x 3] + [lindex $tap_x 4]) / 2}]
+# root under the port, then halves and quarters; the 200 um halves get a repeater midway
+set root_x [expr {([lindex $pin_x 3] + [lindex $pin_x 4]) / 2}]
 set root [trunk_buffer clock_trunk_root $root_x $clock_net]
 foreach side {0 1} {
-    set half_x [expr {([lindex $tap_x [expr {4 * $side}]] + [lindex $tap_x [expr {4 * $side + 3}]]) / 2}]
+    set half_x [expr {([lindex $pin_x [expr {4 * $side}]] + [lindex $pin_x [expr {4 * $side + 3}]]) / 2}]
     set repeater [trunk_buffer clock_trunk_repeater_$side [expr {($root_x + $half_x) / 2}] $root]
     set half [trunk_buffer clock_trunk_half_$side $half_x $repeater]
     foreach quarter {0 1} {
         set first [expr {4 * $side + 2 * $quarter}]
-        set quarter_x [expr {([lindex $tap_x $first] + [lindex $tap_x [expr {$first + 1}]]) / 2}]
+        set quarter_x [expr {([lindex $pin_x $first] + [lindex $pin_x [expr {$first + 1}]]) / 2}]
         set quarter_net [trunk_buffer clock_trunk_quarter_$first $quarter_x $half]
         foreach position [list $first [expr {$first + 1}]] {
             set tile_pin [[dict get $tiles $position] findITerm clk]
             $tile_pin disconnect
             $tile_pin connect $quarter_net
-            dict set taps $position [trunk_buffer clock_trunk_tap_$position [lindex $tap_x $position] $quarter_net]
+            dict set strip_roots $position [trunk_buffer clock_strip_$position [lindex $pin_x $position] $quarter_net]
         }
     }
 }
 
-# each tap: the root of the strip's sinks nearest to it
-dict for {position tap} $taps {
-    dict set strip_roots $position [trunk_buffer clock_strip_$position [lindex $tap_x $position] $tap]
-}
 set moved 0
 foreach sink $sinks {
     if {[$sink isOutputSignal] || [[[$sink getInst] getMaster] isBlock]} {
@@ -86,7 +81,7 @@ foreach sink $sinks {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set nearest 0
     for {set position 1} {$position < 8} {incr position} {
-        if {abs($x - [lindex $tap_x $position]) < abs($x - [lindex $tap_x $nearest])} {
+        if {abs($x - [lindex $pin_x $position]) < abs($x - [lindex $pin_x $nearest])} {
             set nearest $position
         }
     }
@@ -94,7 +89,7 @@ foreach sink $sinks {
     $sink connect [dict get $strip_roots $nearest]
     incr moved
 }
-utl::info FLW 914 "clock trunk: 8 taps at y [ord::dbu_to_microns $::trunk_y] um, $moved strip sinks moved to their tap's root"
+utl::info FLW 914 "clock trunk: 8 tile pins and strip roots at y [ord::dbu_to_microns $::trunk_y] um, $moved strip sinks moved to their roots"
 
 # The builder works only on the nets that it is given: the strip roots, hclk, and every gated clock.
 set tree_nets [list hclk]

@@ -12,6 +12,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # port budgets follow the tree, so repair waits for the constraints to be read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FABRIC_FLOW)/post_cts.tcl
+# The top's paths are judged by sign-off as they stand, so the tree and routing repair hold with a smaller
+# margin than placement, which halves the chains' hold buffers.
+export HOLD_SLACK_MARGIN = 5
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FABRIC_FLOW)/pre_global_route.tcl
