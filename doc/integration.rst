@@ -10,7 +10,8 @@ its height follows from the bump array and the tile (116.0 um after the first fl
 Views
 -----
 
-Each level is delivered with the views below, built by the Makefile from a clean checkout. Netlists, SPEF and
+Each level is delivered with the views below, built by ``make views`` from a clean checkout into
+``build/tile/views`` and ``build/fabric/views``. Netlists, SPEF and
 GDS are build products and are not kept in the repository.
 
 .. list-table::
@@ -35,8 +36,8 @@ GDS are build products and are not kept in the repository.
      - one file per corner for the top's nets, to be read with the tile's SPEF for each instance
      - one file per corner
    * - SDC
-     - one file per mode, ``func`` and ``shift``
-     - one file per mode
+     - one file for both modes, which reads ``SIGNOFF_MODE`` (``func`` or ``shift``)
+     - the same
 
 Each Liberty view is written in a session with only its own corner loaded, so that the fast view has the
 fast corner's clock-to-output, and from an SDC without driving cells, so that the clock port's driver is not

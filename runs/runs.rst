@@ -128,3 +128,33 @@ the fast corner, both in ps. Records of single runs are the other pages in this 
      - not routed
      - not routed
      - 5,686.2 (synthesized)
+   * - tile-route-2
+     - fd025bb
+     - tile
+     - detailed route, final database, GDS and views, nine M6 strap pairs
+     - +56.0 (flow's report), +0.0 (sign-off)
+     - 0
+     - +0.7 (sign-off)
+     - 0
+     - 0
+     - 5,097.1
+   * - tile-signoff-3
+     - c07e984
+     - tile
+     - sign-off, FAIL on the stale pending rows of ir (drop 0.93%)
+     - +0.0
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 5,097.1
+   * - tile-signoff-4
+     - 58daadb
+     - tile
+     - sign-off, PASS
+     - +0.0
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 5,097.1
