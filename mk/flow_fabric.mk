@@ -47,7 +47,7 @@ FABRIC_FLOORPLAN_SCRIPTS := flow/fabric/scan_swap.tcl flow/fabric/outline.tcl fl
 FABRIC_ABSTRACT_VIEWS := $(FABRIC_ABSTRACT)/hvr_tile.lef $(FABRIC_ABSTRACT)/hvr_tile_slow.lib \
   $(FABRIC_ABSTRACT)/hvr_tile_typical.lib $(FABRIC_ABSTRACT)/hvr_tile_fast.lib
 
-.PHONY: fabric-sources-record fabric-views fabric-synth fabric-abstract fabric-floorplan fabric-place fabric-cts fabric-grt fabric-route fabric-early fabric-sources fabric-grid-sizing \
+.PHONY: fabric-picture fabric-sources-record fabric-views fabric-synth fabric-abstract fabric-floorplan fabric-place fabric-cts fabric-grt fabric-route fabric-early fabric-sources fabric-grid-sizing \
   check-fabric-floorplan check-fabric-floorplan-fails check-fabric-grid-sizing-fails FORCE
 
 fabric-synth: $(FABRIC_WORK)/synth.v
@@ -188,6 +188,11 @@ $(FABRIC_VIEWS)/hvr_fabric.lef: $(FABRIC_WORK)/final.odb constraints/hvr_fabric.
 	ls -l $(FABRIC_VIEWS)
 
 fabric-views: $(FABRIC_VIEWS)/hvr_fabric.lef
+
+# layout picture for the README
+fabric-picture: $(FABRIC_WORK)/final.gds
+	$(PYTHON_EXE) flow/common/picture.py $< runs/hvr_fabric.png 1400 202
+	test -s runs/hvr_fabric.png
 
 # floorplan and placement held to the plan
 check-fabric-floorplan: $(FABRIC_WORK)/placed.odb

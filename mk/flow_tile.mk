@@ -158,7 +158,7 @@ $(TILE_VIEWS)/hvr_tile.lef: $(TILE_WORK)/final.odb constraints/hvr_tile.sdc flow
 
 # layout picture for the README
 tile-picture: $(TILE_WORK)/final.gds
-	$(PYTHON_EXE) flow/tile/picture.py $< runs/hvr_tile.png
+	$(PYTHON_EXE) flow/common/picture.py $< runs/hvr_tile.png 800 764
 	test -s runs/hvr_tile.png
 
 # floorplan and scan targets, held on the placed tile

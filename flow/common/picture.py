@@ -3,6 +3,7 @@ import sys
 import klayout.lay as lay
 
 gds, png = sys.argv[1], sys.argv[2]
+width, height = int(sys.argv[3]), int(sys.argv[4])
 view = lay.LayoutView()
 view.load_layout(gds, False)
 view.load_layer_props("/opt/orfs/flow/platforms/asap7/KLayout/asap7.lyp")
@@ -25,4 +26,4 @@ while not layers.at_end():
     layers.next()
 
 view.zoom_fit()
-view.save_image(png, 800, 764)
+view.save_image(png, width, height)
