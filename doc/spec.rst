@@ -731,6 +731,78 @@ The sizing holds up to a peak power of about 186 mW, or 236 mW with the full 9.4
 The model leaves out the vias from M9 down to M6 and the lower current density of the strip, so the IR
 analysis at every tile placement decides.
 
+Static drop at each tile placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make ir-placement`` measures the requirement itself. At each of the eight placements it adds the top's
+drop at the tile's feed points to the tile's own drop, for each rail, at 1.25 times the peak workload's power
+and the typical corner, and fails if a sum exceeds 3% of 0.7 V (21 mV). The same limit applies to the top's
+own cells, which have no lower level. The limit can be set with ``IR_LIMIT_PCT``.
+
+The power comes from the workload itself. The bench's ``test=workload`` run is simulated on the top's
+netlist, with tile 0 as its routed netlist and the other seven tiles as RTL, and is traced from
+``window_start_ns`` to ``window_end_ns``. Every signal pin of a standard cell in the top and in tile 0 takes
+its activity from this trace. Only the clock pins on ungated clock nets take it from the clock instead, and
+the check fails if any other pin has none. All eight tiles take tile 0's power, since every stage carries the
+same traffic.
+
+The tile's own drop is analysed by PDNSim on the routed tile, fed at the points of
+``signoff/hvr_tile_sources.toml`` where the top's M7 straps cross the tile's M6 straps. Each feed point is a
+source as wide as the M7 strap.
+
+The top's drop is analysed by PDNSim on the top, fed at the bump landings that
+``flow/fabric/bump_sources.tcl`` writes (each bump feeds the M9 straps of its net within a 16 um square). PDNSim
+would join all supply pins of a block to one node through a milliohm, which shorts the tile's straps together
+and hides part of the top's drop. Each tile is therefore taken off the grid, and its current is drawn at its
+feed points instead. Each feed point draws the power of the tile's cells for which it is the nearest feed
+point of its rail. The top's drop at a placement is the largest drop at that tile's feed points.
+
+Resistances are the platform's for M1 to M7 and the vias. M8 and M9 have none in the platform and take
+0.4 ohm per square, the value of sign-off.
+
+.. list-table:: Static drop at 1.25 times the peak workload, run ir-placement-1 (limit 21 mV, 3%)
+   :header-rows: 1
+
+   * - Placement
+     - VDD, top + tile
+     - VDD total
+     - VSS, top + tile
+     - VSS total
+   * - Tile 0
+     - 15.61 + 14.09 mV
+     - 29.69 mV, 4.24%
+     - 18.70 + 14.52 mV
+     - 33.22 mV, 4.75%
+   * - Tiles 1 to 6
+     - 10.15 to 10.22 + 14.09 mV
+     - 24.24 to 24.30 mV, 3.46 to 3.47%
+     - 10.31 to 10.33 + 14.52 mV
+     - 24.83 to 24.86 mV, 3.55%
+   * - Tile 7
+     - 12.52 + 14.09 mV
+     - 26.61 mV, 3.80%
+     - 14.19 + 14.52 mV
+     - 28.72 mV, 4.10%
+   * - Top's own cells
+     - 13.53 mV
+     - 13.53 mV, 1.93%
+     - 13.93 mV
+     - 13.93 mV, 1.99%
+
+Run ir-placement-1 analysed the placed top of fabric-place-1, which has no clock tree yet, and the routed
+tile of tile-route-1. The workload's power was 31.53 mW for one tile (sign-off measured 31.6 mW in
+tile-signoff-2) and 3.11 mW for the top's own cells, 255.3 mW in all. That is 1.46 times the 175 mW estimate
+of the first sizing, and above the 186 mW that the sizing holds.
+
+Every placement misses the limit. The tile's own drop, 2.01% and 2.07%, exceeds its share of 1.5% at 1.25
+times the power. It lies under the tile's north edge, at the same cells as in the tile's sign-off
+(signoff/pending). The top's drop at tiles 1 to 6, 1.46% and 1.48%, is within its share. At the end tiles
+the top's drop reaches 1.79% and 2.03% at tile 7, and 2.23% and 2.67% at tile 0, whose worst feed points lie
+on its west edge. The top's own cells reach their largest drop in the west margin beside tile 0.
+
+The maps of the drop on the top's M7 straps at 1.25 times the peak workload are written to
+``build/ir/maps`` (one PNG for each rail).
+
 Derived figures
 ---------------
 

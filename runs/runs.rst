@@ -107,3 +107,13 @@ the fast corner, both in ps. Records of single runs are the other pages in this 
      - not routed
      - not routed
      - 5,686.2 (synthesized)
+   * - ir-placement-1
+     - 7a46ba3
+     - fabric with tiles
+     - static drop at each tile placement, FAIL (3.46% to 4.75% against 3%), on the placed top
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 5,686.2 (synthesized)

@@ -29,7 +29,7 @@ SIGNOFF PASS.
 | Clock insertion, tile only, slow corner | top 250 + tile 280 of 595 ps | 179 to 250 ps inside the tile | tile-route-1 |
 | Clock skew inside the tile, slow and fast | 40 of 100 ps | 70.8 and 46.4 ps | tile-route-1 |
 | Static IR drop of the tile at the peak workload | 1.2% per rail | VDD 1.60%, VSS 1.65%, open | tile-signoff-1 |
-| Static IR drop of the top | 1.2% per rail | not measured | |
+| Static IR drop at each tile placement, top and tile together, at 1.25 times the peak workload | 3% per rail | 3.46% to 4.75%, open | ir-placement-1 |
 | Tile routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass | tile-signoff-1, -2 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, `ir` pending | tile-signoff-2, bdb4f48 |
 | Tile latency, header in to key out, result in to header out | at most 4 and 4 cycles | 3 and 2, by RTL assertion | bench |
@@ -47,12 +47,16 @@ Open:
 
 - The tile's IR drop is 1.60% and 1.65% against 1.2%. Its last M6 strap pair lies 11 um under the north
   edge. The fix is a strap pair near that edge, which reruns the tile from the floorplan.
+- The static drop at 1.25 times the peak workload misses 3% at every tile placement, from 3.46% at the
+  inner tiles to 4.75% at tile 0 (ir-placement-1, on the placed top). Of that, the tile's own drop is 2.0%
+  and 2.1%. The top's drop is 1.5% at the inner tiles and 2.7% at tile 0, because the workload's 255 mW is
+  1.46 times the estimate on which M7 to M9 were sized.
 - The top misses setup after placement by 144 ps, before any timing repair. The worst paths are `hresetn`
   to the AHB-Lite outputs, which the interface requires to be gated in the same cycle, and the register
   bus's reset to its east end. The staging read select and the configuration path now start from registers
   (fabric-place-0 to fabric-place-1).
 - The top has no clock tree, routing, GDS or sign-off run yet, and its scan chains are not stitched.
-- Not yet written or run: the per-placement IR report, insertion and skew from the fabric's `clk` port to every
+- Not yet written or run: insertion and skew from the fabric's `clk` port to every
   tile flop, flat timing of the fabric with eight routed tiles, the hand-off targets of the Makefile, and
   `make signoff`.
 - The minimum reset lengths (6 `clk` and 1 `hclk` cycles) pass the bench. The specification gives no minimum
@@ -85,6 +89,7 @@ The project needs the tools of this machine: OpenROAD and OpenROAD-flow-scripts 
 | `make lint`, `make bench` | Verilator lint, and every bench run as the sign-off command runs it |
 | `make tile-place`, `make fabric-place` | a level through placement |
 | `make tile-route`, `make tile-views` | the tile to GDS, and its LEF, Liberty per corner, netlist, SPEF and SDC |
+| `make ir-placement` | static drop at each tile placement, top and tile together, and maps of the top's drop, on the routed levels (or `IR_FABRIC_ODB=...`) |
 | `signoff run signoff/hvr_tile.toml` | the tile's sign-off, on the routed tile |
 
 `build/` holds every result. It may be a link to a cache folder.
