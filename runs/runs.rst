@@ -158,3 +158,13 @@ the fast corner, both in ps. Records of single runs are the other pages in this 
      - 0
      - 0
      - 5,097.1
+   * - ir-placement-1
+     - 7a46ba3
+     - fabric with tiles
+     - static drop at each tile placement, FAIL (3.46% to 4.75% against 3%), on the placed top
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 5,686.2 (synthesized)

@@ -29,7 +29,7 @@ SIGNOFF PASS.
 | Clock insertion, tile only, slow corner | top 250 + tile 280 of 595 ps | 179 to 250 ps inside the tile | tile-route-1 |
 | Clock skew inside the tile, slow and fast | 40 of 100 ps | 70.8 and 46.4 ps | tile-route-1 |
 | Static IR drop of the tile at the peak workload | 1.2% per rail | VDD 1.60%, VSS 1.65%, open | tile-signoff-1 |
-| Static IR drop of the top | 1.2% per rail | not measured | |
+| Static IR drop at each tile placement, top and tile together, at 1.25 times the peak workload | 3% per rail | 3.46% to 4.75%, open | ir-placement-1 |
 | Tile routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass | tile-signoff-1, -2 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, `ir` pending | tile-signoff-2, bdb4f48 |
 | Scan shift through every chain | every chain shifts its traced length | tile 16 chains of 439 to 440 flops, fabric 17 chains of 100 to 4,207 flops, all pass (placed fabric) | fabric-scan-1 |
@@ -48,6 +48,10 @@ Open:
 
 - The tile's IR drop is 1.60% and 1.65% against 1.2%. Its last M6 strap pair lies 11 um under the north
   edge. The fix is a strap pair near that edge, which reruns the tile from the floorplan.
+- The static drop at 1.25 times the peak workload misses 3% at every tile placement, from 3.46% at the
+  inner tiles to 4.75% at tile 0 (ir-placement-1, on the placed top). Of that, the tile's own drop is 2.0%
+  and 2.1%. The top's drop is 1.5% at the inner tiles and 2.7% at tile 0, because the workload's 255 mW is
+  1.46 times the estimate on which M7 to M9 were sized.
 - The top misses setup after placement by 144 ps, before any timing repair. The worst paths are `hresetn`
   to the AHB-Lite outputs, which the interface requires to be gated in the same cycle, and the register
   bus's reset to its east end. The staging read select and the configuration path now start from registers
