@@ -168,6 +168,7 @@ $(FABRIC_WORK)/final.odb: $(FABRIC_STAMPS)/route.hash
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	cp $(FABRIC_RESULTS)/6_final.gds $(FABRIC_WORK)/final.gds
 	cp $(FABRIC_RESULTS)/6_final.odb $@
+	FABRIC_ODB=$@ $(FABRIC_OPENROAD) flow/fabric/net_names.tcl
 	$(FABRIC_REPORT) FABRIC_ODB=$@ FABRIC_SDC=$(FABRIC_WORK)/cts.sdc FABRIC_TREE=1 FABRIC_PARASITICS=extraction \
 	  FABRIC_TIMING=$(FABRIC_REPORTS)/final_timing.txt RUN_LOG_NAME_STEM=6_timing run >/dev/null
 	grep -E '^(wns|tns|endpoints|whs)' $(FABRIC_REPORTS)/final_timing.txt
