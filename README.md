@@ -13,53 +13,53 @@ blocked writes. The process is ASAP7.
 ## Targets and results
 
 Figures come from the runs named, each recorded in `runs/` with its commit. "Tile" figures are of one tile, which
-is the same in all eight placements. Nothing is signed off yet: no level has had a sign-off run that ends in
-SIGNOFF PASS.
+is the same in all eight placements. The tile is signed off: its sign-off run tile-signoff-4 (commit 58daadb)
+ends in SIGNOFF PASS. The top is not signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Line rate of the peak workload | at least 800 Gb/s | 806.4 Gb/s, a vector out every cycle, 80 cycles after entry | bench `test=workload`, 0d7ab51 |
-| Tile cells | about 27,000 | 26,125 at synthesis (`TENANTS` = 6), 26,534 placed | synth-tenants, tile-place-1 |
+| Tile cells | about 27,000 | 26,125 at synthesis (`TENANTS` = 6), 35,925 placed, about 9,000 of them hold buffers | synth-tenants, tile-signoff-4 |
 | Top's own cells | about 15,000 | 27,250 at synthesis | fabric-place-1 |
-| Tile utilization at the floorplan | 52% | 52.1%, outline 95 x 90.72 um | tile-place-1 |
+| Tile utilization at the floorplan | 52% | 52.1%, outline 95 x 90.72 um; 62.4% final | tile-place-1, tile-signoff-4 |
 | Channels between tiles | at most 10 um | 4.98 to 5.03 um | fabric-place-0 |
 | SLVT share | at most 32% of cells | 0% (LVT and RVT only) | tile-place-1 |
-| Tile setup and hold, both modes, slow and fast corners | no negative slack | setup +15.4 ps, hold +3.0 ps (sign-off, extracted, 5% OCV) | tile-signoff-1, -2 |
-| Top setup at the slow corner, placed | no negative slack | -143.9 ps before timing repair, open | fabric-place-1, 71b6c41 |
-| Clock insertion, tile only, slow corner | top 250 + tile 280 of 595 ps | 179 to 250 ps inside the tile | tile-route-1 |
-| Clock skew inside the tile, slow and fast | 40 of 100 ps | 70.8 and 46.4 ps | tile-route-1 |
-| Static IR drop of the tile at the peak workload | 1.2% per rail | VDD 1.60%, VSS 1.65%, open | tile-signoff-1 |
-| Static IR drop at each tile placement, top and tile together, at 1.25 times the peak workload | 3% per rail | 3.46% to 4.75%, open | ir-placement-1 |
-| Tile routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass | tile-signoff-1, -2 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, `ir` pending | tile-signoff-2, bdb4f48 |
+| Tile setup and hold, both modes, slow and fast corners | no negative slack | setup +0.0 ps (func, SS), hold +0.7 ps (FF), extracted, 5% OCV | tile-signoff-4 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile-signoff-4, 58daadb |
+| Static IR drop of the tile at the peak workload | 1.2% per rail | 0.93% (6.5 mV) | tile-signoff-4 |
+| Clock inside the tile, slow corner | 280 ps insertion, 40 ps skew | 177.7 to 228.1 ps, skew 50.4 ps (flow's report); sign-off's clock skew 36.0 ps | tile-route-2, tile-signoff-4 |
+| Tile pins of the top's trunk, slow corner | 30 ps between pins | within 3 ps, at about 232 ps (placement parasitics) | fabric-cts, 5490f4f |
+| Top setup and hold after the tree and global route | no negative slack | setup -1.5 ps, hold +4.5 ps (flow's report, both corners, global-route parasitics) | fabric-grt, 62b15e7 |
+| Static IR drop at each tile placement, top and tile together, at 1.25 times the peak workload | 3% per rail | 3.46% to 4.75% on the placed top and the earlier tile, open | ir-placement-1 |
+| Tile routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass | tile-signoff-4 |
 | Scan shift through every chain | every chain shifts its traced length | tile 16 chains of 439 to 440 flops, fabric 17 chains of 100 to 4,207 flops, all pass (placed fabric) | fabric-scan-1 |
 | Tile latency, header in to key out, result in to header out | at most 4 and 4 cycles | 3 and 2, by RTL assertion | bench |
+
+RTL freeze: the RTL of commit 71b6c41 is frozen. The runs of this README were made on it. From here on an RTL
+change needs a reason from a report, a review finding or a failing test, given in its commit message.
 
 ## Status
 
 Closed: the specification and interface, the RTL at full size with `TENANTS` = 6, the self-checking bench
-(12 runs, all passing, mutants above both bars at both levels), the tile from synthesis to a routed GDS, and
-the top through placement. The tile's second sign-off run (tile-signoff-2, commit bdb4f48) ends SIGNOFF OPEN:
-every check passes but static IR drop, which stands in `signoff/pending` with its figure. The routed tile
-comes from the flow as it stood at that commit. Later edits of the tile's SDC and clock-tree script make the
-next `make` rebuild it from synthesis.
+(12 runs, all passing, mutants above both bars at both levels), and the tile, signed off at commit 58daadb
+(SIGNOFF PASS, tile-signoff-4). The tile's grid now has nine M6 strap pairs, which brought its IR drop from
+1.65% to 0.93%.
+
+The top is built to global route with its scan chains stitched (17 chains), its own clk trunk to the tile
+pins, and the tile's routed views. Its detailed route, GDS and sign-off were still running when this README was
+written.
 
 Open:
 
-- The tile's IR drop is 1.60% and 1.65% against 1.2%. Its last M6 strap pair lies 11 um under the north
-  edge. The fix is a strap pair near that edge, which reruns the tile from the floorplan.
-- The static drop at 1.25 times the peak workload misses 3% at every tile placement, from 3.46% at the
-  inner tiles to 4.75% at tile 0 (ir-placement-1, on the placed top). Of that, the tile's own drop is 2.0%
-  and 2.1%. The top's drop is 1.5% at the inner tiles and 2.7% at tile 0, because the workload's 255 mW is
-  1.46 times the estimate on which M7 to M9 were sized.
-- The top misses setup after placement by 144 ps, before any timing repair. The worst paths are `hresetn`
-  to the AHB-Lite outputs, which the interface requires to be gated in the same cycle, and the register
-  bus's reset to its east end. The staging read select and the configuration path now start from registers
-  (fabric-place-0 to fabric-place-1).
-- The top has no clock tree, routing, GDS or sign-off run yet, and its scan chains are not stitched.
-- Not yet written or run: the per-placement IR report, the hand-off targets of the Makefile, and `make signoff`.
-  Flat timing of the fabric and the insertion and skew from its `clk` port to every flop are written, and have
-  run only on the placed top without a clock tree (flat-dev-1). They wait for the routed top.
+- The top: detailed route, GDS, views and a whole sign-off run.
+- Static IR drop at each tile placement at 1.25 times the peak workload, against 3%: 3.46% to 4.75% in the
+  first run (ir-placement-1, on the placed top and the tile before its grid fix). The top's own part reaches
+  2.67% at tile 0, so the end tiles miss even with the rebuilt tile (0.93% at the workload). Listed in
+  `signoff/pending` as `ir-placement`.
+- Flat timing of the fabric and insertion and skew from `clk` to every tile flop are written, and have run
+  only on the placed top without a clock tree (flat-dev-1). They wait for the routed top's views.
+- The tile's sign-off slack is +0.0 ps on setup and +0.7 ps on hold, both on port paths. The margin that counts
+  in the fabric is that of its flat timing, which has not run on the routed levels.
 
 ## Layout of the repository
 
@@ -68,7 +68,7 @@ Open:
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | reference model and self-checking testbench of the fabric |
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
-| `flow/` | OpenROAD-flow-scripts settings and hooks: `common/` (scan), `tile/`, `fabric/` |
+| `flow/` | OpenROAD-flow-scripts settings and hooks: `common/` (scan, layout pictures), `tile/`, `fabric/` |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations, locked limits, open items |
 | `scripts/`, `tests/` | the project's own checks and their test inputs |
 | `doc/` | specification, interface, design review, integration notes |
@@ -84,11 +84,16 @@ The project needs the tools of this machine: OpenROAD and OpenROAD-flow-scripts 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: lock, design, bench and mutants at both levels, early sign-off of both levels, the tile through global placement, the floorplan, scan and reset checks and their failing cases (about 19 minutes on this machine, at commit 4db4681) |
+| `make ci` | the test command, run by `.ci/run`: lock, design, bench, coverage and mutants at both levels, early sign-off of both levels, the tile through global placement, the floorplan, scan and reset checks and the failing cases of the project's own checks (about 27 minutes at commit 6693e92, with the top's detailed route running beside it; 19 minutes alone at 4db4681) |
 | `make lint`, `make bench` | Verilator lint, and every bench run as the sign-off command runs it |
-| `make tile-place`, `make fabric-place` | a level through placement |
-| `make tile-route`, `make tile-views` | the tile to GDS, and its LEF, Liberty per corner, netlist, SPEF and SDC |
-| `make flat-timing`, `make clock-insertion` | setup and hold of the fabric flat with all eight tiles, and clock insertion and skew from `clk` to every flop, in both modes at both corners (`-j 4` runs the four sessions side by side) |
-| `signoff run signoff/hvr_tile.toml` | the tile's sign-off, on the routed tile |
+| `make tile-place`, `make fabric-place` | a level through placement, scan chains stitched |
+| `make tile-route`, `make fabric-route` | a level to its final database and GDS |
+| `make views` | the hand-off views of both levels: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC, under `build/tile/views` and `build/fabric/views` |
+| `make signoff` | both levels from a clean checkout to their views, the sign-off command on each, then the project's own checks below |
+| `make scan-shift`, `make scan-shift-fabric` | a pattern through every scan chain of the routed tile and the routed fabric |
+| `make reset-four-state` | the four-state reset simulation in Icarus |
+| `make flat-timing`, `make clock-insertion` | setup and hold of the fabric flat with all eight tiles, and clock insertion and skew from `clk` to every tile flop, in both modes at both corners (`-j 4` runs the four sessions side by side) |
+| `make ir-placement` | the static drop at each tile placement, top and tile together, at 1.25 times the peak workload, and maps of the top's drop |
+| `signoff run signoff/hvr_tile.toml`, `signoff run signoff/hvr_fabric.toml` | the sign-off of each level |
 
 `build/` holds every result. It may be a link to a cache folder.
