@@ -168,3 +168,23 @@ the fast corner, both in ps. Records of single runs are the other pages in this 
      - not routed
      - not routed
      - 5,686.2 (synthesized)
+   * - fabric-cts-1
+     - 62b15e7
+     - fabric
+     - own clk trunk, tree, branch balancing and repair (tile-route-2 views, chains stitched)
+     - -0.3
+     - -0.3
+     - +2.9
+     - not routed
+     - not routed
+     - not measured
+   * - fabric-grt-1
+     - 62b15e7
+     - fabric
+     - global route and repair; detailed route stopped in its second iteration
+     - -1.5
+     - -2.7
+     - +4.5
+     - 0
+     - not routed
+     - not measured
