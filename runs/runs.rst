@@ -188,3 +188,13 @@ the fast corner, both in ps. Records of single runs are the other pages in this 
      - 0
      - not routed
      - not measured
+   * - flat-dev-2
+     - f43652d
+     - fabric, flat
+     - flat timing and clock report of the global-routed top (estimated wires) with eight routed tiles
+     - +0.8
+     - 0
+     - -2.0 (shift), +2.3 (func)
+     - 0
+     - not routed
+     - not measured

@@ -25,6 +25,8 @@ foreach library [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $estimate/hvr_fabric.v
 
-# wires from placement, with the platform's layer resistance and capacitance
+# wires from placement, with the platform's layer resistance and capacitance, clock wires on M5 and M6 as
+# the fabric's flow estimates them
 source $::env(FLAT_PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layers {M5 M6}
 estimate_parasitics -placement -spef_file $estimate/hvr_fabric_placement.spef
