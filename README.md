@@ -28,8 +28,10 @@ ends in SIGNOFF PASS. The top is not signed off.
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile-signoff-4, 58daadb |
 | Static IR drop of the tile at the peak workload | 1.2% per rail | 0.93% (6.5 mV) | tile-signoff-4 |
 | Clock inside the tile, slow corner | 280 ps insertion, 40 ps skew | 177.7 to 228.1 ps, skew 50.4 ps (flow's report); sign-off's clock skew 36.0 ps | tile-route-2, tile-signoff-4 |
-| Tile pins of the top's trunk, slow corner | 30 ps between pins | within 3 ps, at about 232 ps (placement parasitics) | fabric-cts, 5490f4f |
-| Top setup and hold after the tree and global route | no negative slack | setup -1.5 ps, hold +4.5 ps (flow's report, both corners, global-route parasitics) | fabric-grt, 62b15e7 |
+| Tile pins of the top's trunk, slow corner | 30 ps between pins | within 3 ps, at about 232 ps (placement parasitics) | fabric-clock-1, 5490f4f |
+| Top setup and hold after the tree and global route | no negative slack | setup -1.5 ps, hold +4.5 ps (flow's report, both corners, global-route parasitics) | fabric-grt-1, 62b15e7 |
+| Clock insertion and skew from `clk` to every tile flop, both modes | 595 ps, 100 ps | slow 482.8 to 523.3 ps, skew 40.4 ps; fast 288.6 to 317.7 ps, skew 29.1 ps (top's wires estimated) | flat-dev-2, f43652d |
+| Flat setup and hold of the fabric with eight routed tiles | no negative slack | setup +0.8 ps (func, slow); hold +2.3 ps (func, fast), -2.0 ps on 46 result ports (shift, fast); top's wires estimated | flat-dev-2, f43652d |
 | Static IR drop at each tile placement, top and tile together, at 1.25 times the peak workload | 3% per rail | 3.46% to 4.75% on the placed top and the earlier tile, open | ir-placement-1 |
 | Tile routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass | tile-signoff-4 |
 | Scan shift through every chain | every chain shifts its traced length | tile 16 chains of 439 to 440 flops, fabric 17 chains of 100 to 4,207 flops, all pass (placed fabric) | fabric-scan-1 |
@@ -46,20 +48,25 @@ Closed: the specification and interface, the RTL at full size with `TENANTS` = 6
 1.65% to 0.93%.
 
 The top is built to global route with its scan chains stitched (17 chains), its own clk trunk to the tile
-pins, and the tile's routed views. Its detailed route, GDS and sign-off were still running when this README was
-written.
+pins (tile pins within 3 ps of each other), branch balancing under the strip roots, and the tile's routed
+views. Figures of this README are from commits 58daadb (tile) and 62b15e7 to f43652d (top).
 
 Open:
 
-- The top: detailed route, GDS, views and a whole sign-off run.
+- The top's detailed route did not converge within the run: 18,397 violations after its first iteration
+  (57 minutes on ten threads), about 9,700 at 60% of the second, when it was stopped. The top has no final
+  database, GDS, views or sign-off run. The global-routed database is the restart point.
 - Static IR drop at each tile placement at 1.25 times the peak workload, against 3%: 3.46% to 4.75% in the
   first run (ir-placement-1, on the placed top and the tile before its grid fix). The top's own part reaches
   2.67% at tile 0, so the end tiles miss even with the rebuilt tile (0.93% at the workload). Listed in
-  `signoff/pending` as `ir-placement`.
-- Flat timing of the fabric and insertion and skew from `clk` to every tile flop are written, and have run
-  only on the placed top without a clock tree (flat-dev-1). They wait for the routed top's views.
-- The tile's sign-off slack is +0.0 ps on setup and +0.7 ps on hold, both on port paths. The margin that counts
-  in the fabric is that of its flat timing, which has not run on the routed levels.
+  `signoff/pending` as `ir-placement`. A rerun on the global-routed top and the rebuilt tile stopped in
+  `read_vcd` (`stoll`) on the new trace and was not pursued.
+- Flat timing with the top's wires estimated (flat-dev-2) misses hold in `shift` at the fast corner by 2.0 ps
+  on 46 paths from `result_data` ports into tile 0. Insertion has 72 ps of margin on that estimate.
+- The tile's sign-off slack is +0.0 ps on setup and +0.7 ps on hold, both on port paths; the fabric's flat
+  timing decides those paths.
+- `make ci` took about 27 minutes with the top's route running beside it, against 19 minutes alone before
+  coverage joined it.
 
 ## Layout of the repository
 
