@@ -67,6 +67,6 @@ Detailed route
 --------------
 
 Detailed route on ten threads was slow. Its first iteration took 57 minutes and ended with 18,397 violations,
-against 11,698 for the tile on eight threads, and the second iteration was at 40% after another 23 minutes.
+against 11,698 for the tile on eight threads, and the second took 76 minutes and left 3,346.
 The run was stopped before it converged, so the top has no final database, GDS, views or sign-off run yet. The
 global-routed database is kept, and the route restarts from it. Where the violations lie was not examined.

@@ -54,7 +54,7 @@ views. Figures of this README are from commits 58daadb (tile) and 62b15e7 to f43
 Open:
 
 - The top's detailed route did not converge within the run: 18,397 violations after its first iteration
-  (57 minutes on ten threads), about 9,700 at 60% of the second, when it was stopped. The top has no final
+  (57 minutes on ten threads) and 3,346 after its second (76 minutes), when it was stopped. The top has no final
   database, GDS, views or sign-off run. The global-routed database is the restart point.
 - Static IR drop at each tile placement at 1.25 times the peak workload, against 3%: 3.46% to 4.75% in the
   first run (ir-placement-1, on the placed top and the tile before its grid fix). The top's own part reaches
@@ -65,7 +65,7 @@ Open:
   on 46 paths from `result_data` ports into tile 0. Insertion has 72 ps of margin on that estimate.
 - The tile's sign-off slack is +0.0 ps on setup and +0.7 ps on hold, both on port paths; the fabric's flat
   timing decides those paths.
-- `make ci` took about 27 minutes with the top's route running beside it, against 19 minutes alone before
+- `make ci` took about 30 minutes with the top's route running beside it, against 19 minutes alone before
   coverage joined it.
 
 ## Layout of the repository
@@ -91,7 +91,7 @@ The project needs the tools of this machine: OpenROAD and OpenROAD-flow-scripts 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: lock, design, bench, coverage and mutants at both levels, early sign-off of both levels, the tile through global placement, the floorplan, scan and reset checks and the failing cases of the project's own checks (about 27 minutes at commit 6693e92, with the top's detailed route running beside it; 19 minutes alone at 4db4681) |
+| `make ci` | the test command, run by `.ci/run`: lock, design, bench, coverage and mutants at both levels, early sign-off of both levels, the tile through global placement, the floorplan, scan and reset checks and the failing cases of the project's own checks (about 30 minutes at commit 00df5bf, with the top's detailed route running beside it; 19 minutes alone at 4db4681) |
 | `make lint`, `make bench` | Verilator lint, and every bench run as the sign-off command runs it |
 | `make tile-place`, `make fabric-place` | a level through placement, scan chains stitched |
 | `make tile-route`, `make fabric-route` | a level to its final database and GDS |
