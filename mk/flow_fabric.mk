@@ -137,7 +137,7 @@ FABRIC_REPORT = $(FABRIC_ORFS) FABRIC_ABSTRACT=$(FABRIC_ABSTRACT) RUN_SCRIPT=$(C
 # the tree from the clk and hclk pins, the fences lifted, then repair against budgets that follow the tree
 $(FABRIC_STAMPS)/cts.hash: $(FABRIC_WORK)/placed.odb FORCE
 	$(call fabric_hash,$(FABRIC_WORK)/placed.odb $(FABRIC_ABSTRACT_VIEWS) $(FABRIC_CONFIG) $(FABRIC_BACK_END) constraints/hvr_fabric.sdc \
-	  flow/fabric/pre_cts.tcl flow/fabric/clock_trunk.tcl flow/fabric/clock_balance.tcl flow/fabric/post_cts.tcl \
+	  flow/fabric/pre_cts.tcl flow/fabric/clock_trunk.tcl flow/fabric/clock_balance.tcl flow/fabric/post_cts.tcl flow/common/clock_sinks.tcl \
 	  flow/fabric/report_timing.tcl)
 
 $(FABRIC_WORK)/cts.odb: $(FABRIC_STAMPS)/cts.hash

@@ -28,7 +28,7 @@ TILE_SETTINGS := threads=$(THREADS) dont_use=$(TILE_DONT_USE)
 # a stage reruns when the content of its inputs changes: the hash file is rewritten only then
 define tile_hash
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1) | cut -d ' ' -f 1; echo '$(TILE_SETTINGS)'; } | sha256sum >$@.new
+	@{ sha256sum $(1) | cut -d ' ' -f 1; echo '$(TILE_SETTINGS)$(2)'; } | sha256sum >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
@@ -140,13 +140,15 @@ $(TILE_WORK)/routed.odb: $(TILE_STAMPS)/route.hash
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_WORK)/routed.gds
 	cp $(TILE_RESULTS)/6_final.odb $@
 
-# setup repair at the slow corner alone on the extracted wires, the changed nets routed again, final
-# database and GDS
+# setup repair at the slow corner alone on the extracted wires, then hold at the fast corner alone on the
+# wires extracted again, the changed nets routed again in each round, final database and GDS
 TILE_ECO_RESULTS := $(TILE_WORK)/results/asap7/hvr_tile/eco
+TILE_ECO_HOLD_MARGIN := 3
 
 $(TILE_STAMPS)/eco.hash: $(TILE_WORK)/routed.odb FORCE
 	$(call tile_hash,$(TILE_WORK)/routed.odb $(TILE_CONFIG) $(TILE_BACK_END) constraints/hvr_tile.sdc \
-	  flow/tile/eco.tcl flow/common/eco.tcl flow/common/extract.tcl flow/tile/pre_global_route.tcl)
+	  flow/tile/eco.tcl flow/tile/eco_hold.tcl flow/common/eco.tcl flow/common/extract.tcl \
+	  flow/common/clock_sinks.tcl flow/tile/pre_global_route.tcl,hold_margin=$(TILE_ECO_HOLD_MARGIN))
 
 $(TILE_WORK)/final.odb: $(TILE_STAMPS)/eco.hash
 	mkdir -p $(TILE_ECO_RESULTS)
@@ -154,7 +156,15 @@ $(TILE_WORK)/final.odb: $(TILE_STAMPS)/eco.hash
 	  RUN_LOG_NAME_STEM=6_0_extract ECO_ODB=$(TILE_WORK)/routed.odb ECO_SPEF=$(TILE_ECO_RESULTS)/routed.spef >/dev/null
 	$(TILE_BACK_END_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/tile/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_ODB=$(TILE_WORK)/routed.odb ECO_SPEF=$(TILE_ECO_RESULTS)/routed.spef >/dev/null
-	grep -E 'FLW-093[01]' $(TILE_WORK)/logs/asap7/hvr_tile/eco/6_0_eco.log
+	grep -E 'FLW-093[0178]' $(TILE_WORK)/logs/asap7/hvr_tile/eco/6_0_eco.log
+	mv $(TILE_ECO_RESULTS)/6_1_fill.odb $(TILE_ECO_RESULTS)/eco_setup.odb
+	$(TILE_BACK_END_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl \
+	  RUN_LOG_NAME_STEM=6_0_extract_hold ECO_ODB=$(TILE_ECO_RESULTS)/eco_setup.odb \
+	  ECO_SPEF=$(TILE_ECO_RESULTS)/eco_setup.spef >/dev/null
+	$(TILE_BACK_END_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/tile/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold \
+	  ECO_ODB=$(TILE_ECO_RESULTS)/eco_setup.odb ECO_SPEF=$(TILE_ECO_RESULTS)/eco_setup.spef \
+	  TILE_ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) >/dev/null
+	grep -E 'FLW-093[01]' $(TILE_WORK)/logs/asap7/hvr_tile/eco/6_0_eco_hold.log
 	cp $(TILE_ECO_RESULTS)/6_1_fill.sdc $(TILE_ECO_RESULTS)/6_final.sdc
 	$(TILE_BACK_END_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(TILE_ECO_RESULTS)/6_final.gds $(TILE_WORK)/final.gds
