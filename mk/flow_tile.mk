@@ -141,23 +141,32 @@ $(TILE_WORK)/routed.odb: $(TILE_STAMPS)/route.hash
 	cp $(TILE_RESULTS)/6_final.odb $@
 
 # setup repair at the slow corner alone on the extracted wires, then hold at the fast corner alone on the
-# wires extracted again, the changed nets routed again in each round, final database and GDS
+# wires extracted again, the changed nets routed again in each round, final database and GDS. Hold is
+# repaired only where it misses: with a margin of 3 ps the round also buffered the inputs cfg_context[0],
+# cfg_context[2] and cfg_commit, whose setup at the slow corner it cannot see, and their setup arcs in the
+# tile's views grew by up to 18 ps at the fast corner.
 TILE_ECO_RESULTS := $(TILE_WORK)/results/asap7/hvr_tile/eco
-TILE_ECO_HOLD_MARGIN := 3
+TILE_ECO_HOLD_MARGIN := 0
 
-$(TILE_STAMPS)/eco.hash: $(TILE_WORK)/routed.odb FORCE
+$(TILE_STAMPS)/eco_setup.hash: $(TILE_WORK)/routed.odb FORCE
 	$(call tile_hash,$(TILE_WORK)/routed.odb $(TILE_CONFIG) $(TILE_BACK_END) constraints/hvr_tile.sdc \
-	  flow/tile/eco.tcl flow/tile/eco_hold.tcl flow/common/eco.tcl flow/common/extract.tcl \
-	  flow/common/clock_sinks.tcl flow/tile/pre_global_route.tcl,hold_margin=$(TILE_ECO_HOLD_MARGIN))
+	  flow/tile/eco.tcl flow/common/eco.tcl flow/common/extract.tcl flow/common/clock_sinks.tcl \
+	  flow/tile/pre_global_route.tcl)
 
-$(TILE_WORK)/final.odb: $(TILE_STAMPS)/eco.hash
+$(TILE_ECO_RESULTS)/eco_setup.odb: $(TILE_STAMPS)/eco_setup.hash
 	mkdir -p $(TILE_ECO_RESULTS)
 	$(TILE_BACK_END_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl \
 	  RUN_LOG_NAME_STEM=6_0_extract ECO_ODB=$(TILE_WORK)/routed.odb ECO_SPEF=$(TILE_ECO_RESULTS)/routed.spef >/dev/null
 	$(TILE_BACK_END_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/tile/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_ODB=$(TILE_WORK)/routed.odb ECO_SPEF=$(TILE_ECO_RESULTS)/routed.spef >/dev/null
 	grep -E 'FLW-093[0178]' $(TILE_WORK)/logs/asap7/hvr_tile/eco/6_0_eco.log
-	mv $(TILE_ECO_RESULTS)/6_1_fill.odb $(TILE_ECO_RESULTS)/eco_setup.odb
+	mv $(TILE_ECO_RESULTS)/6_1_fill.odb $@
+
+$(TILE_STAMPS)/eco.hash: $(TILE_ECO_RESULTS)/eco_setup.odb FORCE
+	$(call tile_hash,$(TILE_ECO_RESULTS)/eco_setup.odb $(TILE_CONFIG) $(TILE_BACK_END) constraints/hvr_tile.sdc \
+	  flow/tile/eco_hold.tcl flow/common/eco.tcl flow/common/extract.tcl flow/tile/pre_global_route.tcl,hold_margin=$(TILE_ECO_HOLD_MARGIN))
+
+$(TILE_WORK)/final.odb: $(TILE_STAMPS)/eco.hash
 	$(TILE_BACK_END_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl \
 	  RUN_LOG_NAME_STEM=6_0_extract_hold ECO_ODB=$(TILE_ECO_RESULTS)/eco_setup.odb \
 	  ECO_SPEF=$(TILE_ECO_RESULTS)/eco_setup.spef >/dev/null
