@@ -355,3 +355,14 @@ the fast corner, both in ps. Records of single runs are the other pages in this 
      - 0
      - 0
      - not measured
+   * - tile-signoff-9
+     - 7eaca2c
+     - tile
+     - ECO with four clock sinks moved, one clock gate to LVT and a hold round at the fast corner (one
+       buffer); sign-off: SIGNOFF PASS, 26 checks, recorded
+     - +6.1
+     - 0
+     - +0.1
+     - 0
+     - 0
+     - 5,093 (cells)

@@ -15,23 +15,22 @@ blocked writes. The process is ASAP7.
 ## Targets and results
 
 Figures come from the runs named, each recorded in `runs/` with its commit. "Tile" figures are of one tile, which
-is the same in all eight placements. The tile was signed off at commit 4562b8b (tile-signoff-6, SIGNOFF
-PASS), whose figures the tile's rows give. At the present RTL (commit 5786d50) its sign-off tile-signoff-7
-failed only clock slew; after its ECO, tile-signoff-8 fails only hold, by 5.5 ps on one scan hop. The top is not signed off; its routed figures
+is the same in all eight placements. The tile at the present RTL (commit 5786d50) is signed off: tile-signoff-9,
+SIGNOFF PASS at commit 7eaca2c, whose figures the tile's rows give. The top is not signed off; its routed figures
 come from fabric-route-2 and fabric-signoff-2, built before the tile's RTL changes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Line rate of the peak workload | at least 800 Gb/s | 806.4 Gb/s, a vector out every cycle, 80 cycles after entry | bench `test=workload`, 0d7ab51 |
-| Tile cells | about 27,000 | 26,148 at synthesis (`TENANTS` = 6), 36,487 placed, about 9,000 of them hold buffers | synth-tenants, tile-signoff-6 |
+| Tile cells | about 27,000 | 26,185 at synthesis (`TENANTS` = 6), 35,875 placed, about 9,000 of them hold buffers | synth-tenants, tile-signoff-9 |
 | Top's own cells | about 15,000 | 27,250 at synthesis | fabric-place-1 |
-| Tile utilization at the floorplan | 52% | 52.1%, outline 95 x 90.72 um; 63.0% final | tile-place-1, tile-signoff-6 |
+| Tile utilization at the floorplan | 52% | 52.1%, outline 95 x 90.72 um; 62.4% final | tile-place-1, tile-signoff-9 |
 | Channels between tiles | at most 10 um | 4.98 to 5.03 um | fabric-place-0 |
 | SLVT share | at most 32% of cells | 0% (LVT and RVT only) | tile-place-1 |
-| Tile setup and hold, both modes, slow and fast corners | no negative slack | setup +8.9 ps (func, SS), hold +2.3 ps (FF), extracted, 5% OCV | tile-signoff-6 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile-signoff-6, 4562b8b |
-| Static IR drop of the tile at the peak workload | 1.2% per rail | 0.96% (6.75 mV) | tile-signoff-6 |
-| Clock inside the tile, slow corner | 280 ps insertion, 40 ps skew | 182.0 to 249.8 ps, skew 67.9 ps (flow's report); sign-off's mean arrival 244.5 ps, clock skew 47.4 ps | tile-signoff-6 |
+| Tile setup and hold, both modes, slow and fast corners | no negative slack | setup +6.1 ps (func, SS), hold +0.1 ps (FF), extracted, 5% OCV | tile-signoff-9 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile-signoff-9, 7eaca2c |
+| Static IR drop of the tile at the peak workload | 1.2% per rail | 0.91% (6.35 mV, VSS) | tile-signoff-9 |
+| Clock inside the tile, slow corner | 280 ps insertion, 40 ps skew | 177.7 to 228.6 ps, skew 50.9 ps (flow's report); sign-off's mean arrival 239.4 ps, clock skew 39.9 ps | tile-signoff-9 |
 | Tile pins of the top's trunk, slow corner | 30 ps between pins | within 3 ps, at about 232 ps (placement parasitics) | fabric-clock-1, 5490f4f |
 | Top setup and hold, both modes, slow and fast corners | no negative slack | setup -22.9 ps on 23 clock-gate enables (func, SS), hold -4.0 ps on 5 scan hops (FF), extracted, 5% OCV | fabric-signoff-2 (rebuilt top, no ECO), bb7fccc |
 | Top routing | no violation | 0 router violations after 8 passes (3 h 41 min on 14 threads) | fabric-route-2, bb7fccc |
@@ -40,7 +39,7 @@ come from fabric-route-2 and fabric-signoff-2, built before the tile's RTL chang
 | Static IR drop at each tile placement, top and tile together, at 1.25 times the peak workload | 3% per rail | 2.46% to 2.68% (worst tile 0, VSS), on the global-routed top and the signed-off tile | ir-placement-2, 0ea247c |
 | Static IR drop of the top at the peak workload (sign-off) | 1.2% per rail | 3.96% VDD, 2.10% VSS at the tile instances, where the analysis draws each tile's whole current; 7.95 and 8.36 mV (1.14%, 1.19%) on the top's own cells | fabric-signoff-2, bb7fccc |
 | Static IR drop of the top at the tiles' feed points, 1.0 times the workload | 1.2% per rail | 1.11% VDD, 1.00% VSS (floorplan, top's own cells not drawing) | fabric-grid-probe-1, 776f2d7 |
-| Tile routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass | tile-signoff-6 |
+| Tile routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass | tile-signoff-9 |
 | Scan shift through every chain | every chain shifts its traced length | tile 16 chains of 439 to 440 flops, fabric 17 chains of 100 to 4,207 flops (67,283 scan flops), all pass on the routed top | fabric-signoff-2 record, bb7fccc |
 | Tile latency, header in to key out, result in to header out | at most 4 and 4 cycles | 3 and 2, by RTL assertion | bench |
 
@@ -53,28 +52,27 @@ assertions' registers do not reach the netlist.
 ## Status
 
 Closed: the specification and interface, the RTL at full size with `TENANTS` = 6, the self-checking bench
-(12 runs, all passing, mutants above both bars at both levels), and the tile at commit 4562b8b (SIGNOFF
-PASS, tile-signoff-6). At the present RTL (commit 5786d50) the tile is not yet signed off. tile-signoff-7 failed only
-clock slew, 65.2 ps at the typical corner on two flops that the tree had left 67 um from their leaf buffer.
-The ECO of commit 5c3cd93 moved them to a nearer leaf and routed clean, which mended the slew, but in
-its sign-off tile-signoff-8 the scan hop that one of them launches misses hold by 5.5 ps at the fast corner
-(row `hvr_tile:slack:hold/*/FF`). The ECO does not yet repair hold.
+(12 runs, all passing, mutants above both bars at both levels), and the tile at the present RTL: SIGNOFF PASS
+in tile-signoff-9 (commit 7eaca2c, 26 checks, recorded in `runs/signoff.csv`). Its margins are thin: setup
++6.1 ps, hold +0.1 ps at the fast corner.
 
-This session's machine came with an empty build cache, so both levels were rebuilt from synthesis. The tile
-was built twice, once for each change of its assertions (see the RTL freeze above):
+The tile's way there, at the RTL of commit 5786d50:
 
-- tile-signoff-5, with the `rst_n` guard, missed setup by 4.2 ps on `rst_n` into the enable of the output
-  clock gate, a port path that the flow read at +52 ps. With both corners loaded in one session the
+- tile-signoff-5, with the earlier `rst_n` guard, missed setup by 4.2 ps on `rst_n` into the enable of the
+  output clock gate, a port path that the flow read at +52 ps. With both corners loaded in one session the
   reference register of the port budgets takes its arrival from the other corner, so no repair of the flow
-  sees port paths as sign-off does. The new ECO stage (`make tile-eco`) times the routed tile with the slow
-  corner alone and swaps a clock gate whose enable misses to the LVT flavour on the same footprint (+8.2 ps),
-  with no rerouting. tile-signoff-6 passed.
-- tile-signoff-7, with the reset signature, failed only clock slew: 65.2 ps at the typical corner on two
-  flops that the tree had left 67 um from their leaf buffer. The ECO now moves such sinks to the nearest leaf
-  of the same clock. Its router at first held the tree's double-spacing rule against the supply rails
-  (227 markers it could not clear) and stopped on scan inputs without access point; with that rule taken off
-  and the level's routing layers set, the two nets routed clean (tile-signoff-8), but one scan hop from a
-  moved flop now misses hold by 5.5 ps.
+  sees port paths as sign-off does. The ECO stage (`make tile-eco`) times the routed tile with the slow
+  corner alone and swaps a clock gate whose enable misses to the LVT flavour on the same footprint, with no
+  rerouting. tile-signoff-6 passed at commit 4562b8b.
+- tile-signoff-7 failed only clock slew: 65.2 ps at the typical corner on two flops that the tree had left
+  67 um from their leaf buffer. The ECO now moves such sinks to the nearest leaf of the same clock
+  (`flow/common/clock_sinks.tcl`). Its router at first held the tree's double-spacing rule against the supply
+  rails (227 markers it could not clear) and stopped on scan inputs without access point; with that rule
+  taken off and the level's routing layers set, the nets routed clean (tile-signoff-8), but one scan hop from
+  a moved flop then missed hold by 5.5 ps at the fast corner.
+- The ECO now has a second stage at the fast corner alone, on wires extracted again, which repairs the hold
+  endpoints that miss (one buffer here). With a 3 ps margin it also buffered three inputs whose slow-corner
+  setup it cannot see, so it repairs only misses. tile-signoff-9 passed.
 
 The top was rebuilt to global route with these changes after fabric-signoff-2:
 
@@ -145,7 +143,7 @@ The project needs the tools of this machine: OpenROAD and OpenROAD-flow-scripts 
 | `make lint`, `make bench` | Verilator lint, and every bench run as the sign-off command runs it |
 | `make tile-place`, `make fabric-place` | a level through placement, scan chains stitched |
 | `make tile-route`, `make fabric-route` | a level to its routed database and GDS (`routed.odb`; the tile's ECO writes `final.odb`) |
-| `make tile-eco` | the tile's ECO on its routed database: clock sinks far from their leaf moved to a nearer leaf, clock gates whose enable misses setup at the slow corner swapped to LVT, a repair round if setup still misses, the final database and GDS |
+| `make tile-eco` | the tile's ECO on its routed database in two stages: at the slow corner alone, clock sinks far from their leaf moved to a nearer leaf, clock gates whose enable misses setup swapped to LVT, a repair round if setup still misses; then at the fast corner alone, hold repaired where it misses; the final database and GDS |
 | `make fabric-eco` | the top's timing ECO on its routed database: repair against the extracted wires, the changed nets routed again, the final database and GDS |
 | `make views` | the hand-off views of both levels: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC, under `build/tile/views` and `build/fabric/views` |
 | `make signoff` | both levels from a clean checkout to their views, the sign-off command on each, then the project's own checks below |
