@@ -178,19 +178,20 @@ $(FABRIC_WORK)/routed.odb: $(FABRIC_STAMPS)/route.hash
 # ECO on the routed database: repair against its extracted wires, the changed nets routed again, filler
 # cells, and the final database and GDS. Hold gets a small margin, and the paths from the result ports a
 # larger one, since flat timing reads them a few ps worse than the top does with the tile's timing view.
-FABRIC_ECO_SETUP_MARGIN := 0
-FABRIC_ECO_HOLD_MARGIN := 2
+FABRIC_ECO_SETUP_MARGIN := 5
+FABRIC_ECO_HOLD_MARGIN := 4
 FABRIC_ECO_RESULT_MARGIN := 6
 FABRIC_ECO_SETTINGS := drt_threads=$(FABRIC_DRT_THREADS) setup_margin=$(FABRIC_ECO_SETUP_MARGIN) \
   hold_margin=$(FABRIC_ECO_HOLD_MARGIN) result_margin=$(FABRIC_ECO_RESULT_MARGIN)
 FABRIC_ECO_RESULTS := $(FABRIC_WORK)/results/asap7/hvr_fabric/eco
 
-$(FABRIC_STAMPS)/eco.hash: $(FABRIC_WORK)/routed.odb FORCE
+$(FABRIC_STAMPS)/eco_1.hash: $(FABRIC_WORK)/routed.odb FORCE
 	$(call fabric_hash,$(FABRIC_WORK)/routed.odb $(FABRIC_CONFIG) $(FABRIC_BACK_END) constraints/hvr_fabric.sdc \
-	  flow/fabric/eco.tcl flow/common/eco.tcl flow/common/extract.tcl flow/fabric/pre_global_route.tcl flow/fabric/pre_final_report.tcl $(abspath $(BUILD))/tile/final.gds, \
+	  flow/fabric/eco.tcl flow/common/eco.tcl flow/common/extract.tcl flow/fabric/pre_global_route.tcl, \
 	  $(FABRIC_ECO_SETTINGS))
 
-$(FABRIC_WORK)/final.odb: $(FABRIC_STAMPS)/eco.hash
+# first round, both corners: slew, load, setup and hold
+$(FABRIC_ECO_RESULTS)/eco_1.odb: $(FABRIC_STAMPS)/eco_1.hash
 	mkdir -p $(FABRIC_ECO_RESULTS)
 	$(FABRIC_BACK_END_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl \
 	  RUN_LOG_NAME_STEM=6_0_extract ECO_ODB=$(FABRIC_WORK)/routed.odb ECO_SPEF=$(FABRIC_ECO_RESULTS)/routed.spef \
@@ -201,6 +202,22 @@ $(FABRIC_WORK)/final.odb: $(FABRIC_STAMPS)/eco.hash
 	  FABRIC_ECO_SETUP_MARGIN=$(FABRIC_ECO_SETUP_MARGIN) FABRIC_ECO_HOLD_MARGIN=$(FABRIC_ECO_HOLD_MARGIN) \
 	  FABRIC_ECO_RESULT_MARGIN=$(FABRIC_ECO_RESULT_MARGIN) >/dev/null
 	grep -E 'FLW-093[01]' $(FABRIC_WORK)/logs/asap7/hvr_fabric/eco/6_0_eco.log
+	mv $(FABRIC_ECO_RESULTS)/6_1_fill.odb $@
+
+$(FABRIC_STAMPS)/eco.hash: $(FABRIC_ECO_RESULTS)/eco_1.odb FORCE
+	$(call fabric_hash,$(FABRIC_ECO_RESULTS)/eco_1.odb $(FABRIC_CONFIG) $(FABRIC_BACK_END) constraints/hvr_fabric.sdc \
+	  flow/fabric/eco_setup.tcl flow/common/eco.tcl flow/common/extract.tcl flow/fabric/pre_global_route.tcl \
+	  flow/fabric/pre_final_report.tcl $(abspath $(BUILD))/tile/final.gds, $(FABRIC_ECO_SETTINGS))
+
+# second round, slow corner alone, on the wires extracted again: setup; then the final database and GDS
+$(FABRIC_WORK)/final.odb: $(FABRIC_STAMPS)/eco.hash
+	$(FABRIC_BACK_END_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl \
+	  RUN_LOG_NAME_STEM=6_0_extract_setup ECO_ODB=$(FABRIC_ECO_RESULTS)/eco_1.odb \
+	  ECO_SPEF=$(FABRIC_ECO_RESULTS)/eco_1.spef >/dev/null
+	$(FABRIC_BACK_END_ORFS) NUM_CORES=$(FABRIC_DRT_THREADS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/fabric/eco_setup.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_setup ECO_ODB=$(FABRIC_ECO_RESULTS)/eco_1.odb FABRIC_SDC=$(CURDIR)/constraints/hvr_fabric.sdc \
+	  ECO_SPEF=$(FABRIC_ECO_RESULTS)/eco_1.spef FABRIC_ECO_SETUP_MARGIN=$(FABRIC_ECO_SETUP_MARGIN) >/dev/null
+	grep -E 'FLW-09(3[01]|42)' $(FABRIC_WORK)/logs/asap7/hvr_fabric/eco/6_0_eco_setup.log
 	cp $(FABRIC_ECO_RESULTS)/6_1_fill.sdc $(FABRIC_ECO_RESULTS)/6_final.sdc
 	$(FABRIC_BACK_END_ORFS) FLOW_VARIANT=eco ADDITIONAL_GDS=$(abspath $(BUILD))/tile/final.gds do-6_report do-gds
 	cp $(FABRIC_ECO_RESULTS)/6_final.gds $(FABRIC_WORK)/final.gds

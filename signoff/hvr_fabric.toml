@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/fabric/synth.v"
-odb = "build/fabric/routed.odb"
-gds = "build/fabric/routed.gds"
+odb = "build/fabric/final.odb"
+gds = "build/fabric/final.gds"
 
 [[mode]]
 name = "func"
