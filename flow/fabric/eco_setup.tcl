@@ -78,22 +78,25 @@ proc speed_up_failing_paths {margin slow_slew} {
     return $changed
 }
 
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $margin} {
-    eco_begin
-    repair_timing -setup -setup_margin $margin -max_buffer_percent 1 -verbose
-    eco_slack_line "setup repaired, slow corner"
-    foreach pass {1 2 3} {
-        if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= $margin} {
-            break
-        }
-        set changed [speed_up_failing_paths $margin $slow_slew]
-        eco_slack_line "pass $pass, $changed drivers made faster, slow corner"
-        if {!$changed} {
-            break
-        }
+# the round runs always, since slew can miss where setup is met
+eco_begin
+# The first round's buffers and reroutes left two pins over the slew limit at the slow corner (0.367 ns
+# at _34521_/B behind wire13570, limit 0.32; fabric-signoff-4), which that round, with both corners
+# loaded, did not see.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin $margin -max_buffer_percent 1 -verbose
+eco_slack_line "setup repaired, slow corner"
+foreach pass {1 2 3} {
+    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= $margin} {
+        break
     }
-    eco_end
+    set changed [speed_up_failing_paths $margin $slow_slew]
+    eco_slack_line "pass $pass, $changed drivers made faster, slow corner"
+    if {!$changed} {
+        break
+    }
 }
+eco_end
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -74,47 +74,48 @@ The tile's way there, at the RTL of commit 5786d50:
   endpoints that miss (one buffer here). With a 3 ps margin it also buffered three inputs whose slow-corner
   setup it cannot see, so it repairs only misses. tile-signoff-9 passed.
 
-The top was rebuilt to global route with these changes after fabric-signoff-2:
+The top was rebuilt with these changes after fabric-signoff-2:
 
 - The register bus's near and far registers are fenced at the seams of the tile pairs that they load. The
   placer had left them near the middle of the strip, up to 300 um from the staging words whose clock-gate
   enables missed setup by 22.9 ps, and the tree reached five of them from 50 to 70 um away (68.6 ps of clock
   slew at the typical corner against 60).
 - Every clock gate of the top is the LVT flavour, with about 17 ps less setup at its enable.
-- Repair after global route keeps 12 ps of hold margin (was 8), since the routed tree took about 12 ps from
-  the scan hops that fabric-signoff-2 found short.
-- Placement, tree and global route now rerun when the tile's views change; before, a rebuild on new views
-  kept the old placement.
+- After the tree, sinks far from their leaf move to a nearer leaf of their clock, and one with none
+  (`reg_bridge.response_data[0]`, 55 um away) gets a buffer halfway (`flow/common/clock_sinks.tcl`).
+- Repair after global route keeps 12 ps of hold margin (was 8).
+- The ECO has two rounds: both corners (slew, load, setup, hold), then the slow corner alone on wires
+  extracted again (slew, load and setup as sign-off times them). The first round alone stalled at -6.1 ps
+  where sign-off read -16.9 ps; the second read -16.9 ps and repaired it.
 
-fabric-grt-3 built the top to global route on a copy of the views of the tile of tile-signoff-7: setup
-+11.2 ps and hold +10.8 ps in the flow's report (fabric-route-2: -19.9 and +6.4 ps), no overflow, 5,625 hold
-buffers. The worst clock slew at the typical corner on its global-routed wires is 66.3 ps on one flop of the
-register bridge (`reg_bridge.response_data[0]`), again one sink far from its leaf; the top's ECO does not yet
-move such sinks. Detailed route was not started: it takes longer than the session had left.
+fabric-route-3 (commit 720b96d, on a copy of the views of tile-signoff-8's tile, which differ from the final
+tile's by up to 6 ps in five inputs' hold arcs) routed with no violation in 1 h 23 min on 14 threads, against
+3 h 41 min for fabric-route-2. Its sign-off, fabric-signoff-3, failed only slack (setup -17.0 ps on 21
+endpoints, hold -11.5 ps on 40); clocks (41.9 ps of slew), gatesim (24 of 24), drc, lvs and the rest passed.
+FABRIC_SIGNOFF_RESULT
 
 Open:
 
-- The top is not signed off. Its last routed build (fabric-route-2) and sign-off (fabric-signoff-2) predate
-  the tile's changes and the fixes above: setup -22.9 ps on 23 clock-gate enables, hold -4.0 ps on 5 scan
-  hops, clock slew 68.6 ps on 5 pins at the typical corner. The top's detailed route takes about 3 h 40 min
-  on 14 threads, and an ECO's detailed route revisits the whole die (eco-trial-1, eco-route-probe-1).
-- Sign-off's drop at the tile instances is 27.7 mV on VDD and 14.7 mV on VSS (3.96% and 2.10% against 1.2%).
-  fabric-grid-probe-1 reproduced these figures on the floorplan and showed that the analysis draws each
-  tile's whole current at the tile's centre line. No grid within the deck's width and spacing rules reaches
-  1.2% that way (densest legal variant 11.1 and 11.6 mV). With each tile drawn at its feed points, where the
-  specification feeds it, the same grid drops 1.11% and 1.00%. The rows stand in `signoff/pending` with a
-  `tool:` reason, and `make ir-placement` stands in. It has not been run on a rebuilt top; on the first
-  routed top every placement was within 3% (worst 2.70%).
-- gatesim of the top failed in the tile RTL's latency assertions. With the reset signature of commit 5786d50
-  it passed 24 of 24 items on a placed development build of the top (gsim-fix-2); it has not been run on a
-  routed top.
+- Sign-off's drop at the tile instances is 27.7 mV on VDD and 14.7 mV on VSS (3.95% and 2.09% against 1.2%,
+  fabric-signoff-3). fabric-grid-probe-1 reproduced these figures on the floorplan and showed that the
+  analysis draws each tile's whole current at the tile's centre line. No grid within the deck's width and
+  spacing rules reaches 1.2% that way (densest legal variant 11.1 and 11.6 mV). With each tile drawn at its
+  feed points, where the specification feeds it, the same grid drops 1.11% and 1.00%. The rows stand in
+  `signoff/pending` with a `tool:` reason, and `make ir-placement` stands in: on fabric-route-3 every tile
+  placement is within 3% at 1.25 times the workload (worst 2.68%, tile 0 VSS; ir-placement-3).
 - equiv and rtl of the top find the 112 chain inputs of tiles 1 to 7 rewired by the stitching. Sign-off's
   `[[inserted]]` table takes only the top's ports, also in signoff 1.6d (so-equiv-2), so they stand in
-  `signoff/pending` with a `tool:` reason, and `make check-scan-exceptions` checks those pins on the layout.
-- The top's views, flat timing, clock insertion, scan shift and per-placement IR have not been run on a top
-  built with the present tile; their latest figures in the table above come from earlier builds.
-- The flow's repairs of the top also run with both corners loaded, so its port paths are judged by sign-off
-  and the flat timing only.
+  `signoff/pending` with a `tool:` reason, and `make check-scan-exceptions` checks those pins on the layout
+  (pass on fabric-route-3).
+- The top was placed and routed on the views of the tile before its hold round; a plain `make` rebuilds it on
+  the final tile's views, which has not been run.
+- Flat timing and clock insertion have not been run on this top.
+- Two control mutants survive at the top and one at the tile: `rst_n` held at 1 as the condition of
+  `commit_delay <= '0` in `hvr_tenant_tables.sv` (no test resets the core for fewer cycles than the
+  commit pipeline is deep, since the synchronizer gives at least five reset cycles in simulation), and
+  `reg_bus.gen_side[1].far_gate.enable` held at 1 (`hvr_reg_bus.sv:137`). No test kills them yet.
+- The flow's repairs before the ECO run with both corners loaded, so its port paths are judged by sign-off
+  and the ECO's slow-corner round only.
 
 ## Layout of the repository
 
