@@ -84,3 +84,56 @@ tile-signoff-9, at 1.25 times the peak workload, limit 3% (21 mV)::
    ir_placement: PASS
 
 Tiles 1 to 6 read 17.51 to 17.63 mV (2.50% to 2.52%) on both rails; tile 7 VDD 17.46 mV (2.49%). Maps: ``runs/ir-placement-3-VDD.png``, ``runs/ir-placement-3-VSS.png``.
+
+ECO, second round (slow corner alone) and fabric-signoff-4
+----------------------------------------------------------
+
+``flow/fabric/eco_setup.tcl`` (commit 5516808) reads the first round's database with the slow corner alone on
+wires extracted again. It read ``after the first round, slow corner: setup -16.9 ps (3 endpoints)``, as
+sign-off had, and its repair reached ``setup 5.4 ps (0 endpoints)`` by swapping 5 cells to LVT. A partial
+run of ``signoff run --record -j 10`` on that database (fabric-signoff-4) passed slack (setup and hold met)
+but failed electrical::
+
+   fail slew/func/SS: 2 pins over; worst _34521_/B 0.3672 ns (at most 0.32), wire13570/Y 0.3632 ns (at most 0.32)
+
+It was stopped there. The first round, with both corners loaded, had not seen these pins. The slow-corner
+round now runs ``repair_design`` first (commit fec919d): it found 1 slew violation and resized 1 cell, then
+the setup repair swapped the same 5 cells to LVT (``eco: 6 cells added or resized``; router 74, 1, 0
+violations). A second ``repair_design`` after the setup repair had stopped the round with RSZ-0074 (a net
+without global route) and was taken out.
+
+fabric-signoff-5 (final database of the two-round ECO)
+------------------------------------------------------
+
+``signoff run signoff/hvr_fabric.toml --record -j 13`` on ``build/fabric/final.odb`` (commit fec919d; the
+configuration now names the ECO's final database and GDS) ended::
+
+   SIGNOFF OPEN hvr_fabric (not signed off): 26 passed; open: equiv, rtl, ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Everything failed is on a pending row with a 'tool:' reason (the 112 rewired chain inputs for equiv and
+rtl; the drop drawn at the tile instances for ir). Figures recorded in runs/signoff.csv:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Setup, func, SS / TT / FF; shift SS
+     - +5.4 ps (``gen_tile[6].staging.select[4]`` to ``read_data[18]``) / +89.5 / +133.6; +6,243 ps
+   * - Hold, SS / TT / FF, both modes
+     - +28.3 / +16.8 / +2.0 ps (``hv_in_valid`` to ``gen_tile[0].tile/hv_in_valid`` at FF)
+   * - Electrical
+     - met (13 of 13)
+   * - Clock slew (TT), port skew, clock skew, mean arrival
+     - 41.9 ps, 38.2 ps (limit 41.7), 153.1 ps, 506.6 ps
+   * - IR drop (tool: row)
+     - VDD 3.95% (27.7 mV at gen_tile[0].tile), VSS 2.09% (14.7 mV at gen_tile[7].tile)
+   * - DRC, LVS, routing
+     - pass (189,660 stock-class markers not judged), pass, 0 violations
+   * - Cells, utilization, power
+     - 43,120 placed, 83.0%, 258.5 mW (TT, workload)
+   * - gatesim, bench, coverage, mutants, goals
+     - 24 of 24; 16 of 16; pass; 100% and 90% (survivors 98 and 99 as in fabric-signoff-3); 806.43 Gb/s
+
+On the same database ``make scan-shift-fabric`` passed (17 of 17 chains, 67,283 scan flops, lengths 100 to
+4,206) and ``make check-scan-exceptions`` passed (16 chains, 128 tile chain inputs).

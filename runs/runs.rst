@@ -366,3 +366,35 @@ the fast corner, both in ps. Records of single runs are the other pages in this 
      - 0
      - 0
      - 5,093 (cells)
+   * - fabric-route-3
+     - 720b96d
+     - fabric
+     - rebuild on the views of tile-signoff-8's tile with clock-sink moves; routed clean in 1 h 23 min;
+       sign-off fabric-signoff-3: SIGNOFF FAIL on slack only
+     - -17.0
+     - -0.18 (sign-off)
+     - -11.5
+     - 0
+     - 0
+     - 7,419 (cells)
+   * - fabric-signoff-5
+     - fec919d
+     - fabric
+     - two-round ECO (both corners, then slow corner alone); sign-off: SIGNOFF OPEN, 26 passed, open only
+       on the tool: rows equiv, rtl, ir; recorded
+     - +5.4
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 7,425 (cells)
+   * - ir-placement-3
+     - 720b96d
+     - fabric
+     - drop at each tile placement on fabric-route-3 and the tile of tile-signoff-9: pass, worst 2.68%
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not judged
+     - not measured

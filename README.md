@@ -8,16 +8,17 @@ back at any byte position that the vector's tenant may write. The top holds an A
 300 MHz fabric clock, per-tenant table staging with a hitless commit to all tiles, and 48-bit counters of
 blocked writes. The process is ASAP7.
 
-![Routed top with its eight tiles, metal layers (fabric-route-2)](runs/hvr_fabric.png)
+![Routed top with its eight tiles after its ECO, metal layers (fabric-signoff-5)](runs/hvr_fabric.png)
 
-![Routed tile, metal layers](runs/hvr_tile.png)
+![Routed tile after its ECO, metal layers (tile-signoff-9)](runs/hvr_tile.png)
 
 ## Targets and results
 
 Figures come from the runs named, each recorded in `runs/` with its commit. "Tile" figures are of one tile, which
 is the same in all eight placements. The tile at the present RTL (commit 5786d50) is signed off: tile-signoff-9,
-SIGNOFF PASS at commit 7eaca2c, whose figures the tile's rows give. The top is not signed off; its routed figures
-come from fabric-route-2 and fabric-signoff-2, built before the tile's RTL changes.
+SIGNOFF PASS at commit 7eaca2c, whose figures the tile's rows give. The top is not signed off: its sign-off fabric-signoff-5
+(commit fec919d) ends SIGNOFF OPEN, open only on three rows whose reason is the sign-off tool's (see Status), and
+its figures below come from that run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -32,15 +33,16 @@ come from fabric-route-2 and fabric-signoff-2, built before the tile's RTL chang
 | Static IR drop of the tile at the peak workload | 1.2% per rail | 0.91% (6.35 mV, VSS) | tile-signoff-9 |
 | Clock inside the tile, slow corner | 280 ps insertion, 40 ps skew | 177.7 to 228.6 ps, skew 50.9 ps (flow's report); sign-off's mean arrival 239.4 ps, clock skew 39.9 ps | tile-signoff-9 |
 | Tile pins of the top's trunk, slow corner | 30 ps between pins | within 3 ps, at about 232 ps (placement parasitics) | fabric-clock-1, 5490f4f |
-| Top setup and hold, both modes, slow and fast corners | no negative slack | setup -22.9 ps on 23 clock-gate enables (func, SS), hold -4.0 ps on 5 scan hops (FF), extracted, 5% OCV | fabric-signoff-2 (rebuilt top, no ECO), bb7fccc |
-| Top routing | no violation | 0 router violations after 8 passes (3 h 41 min on 14 threads) | fabric-route-2, bb7fccc |
+| Top setup and hold, both modes, slow and fast corners | no negative slack | setup +5.4 ps (func, SS), hold +2.0 ps (FF), extracted, 5% OCV | fabric-signoff-5, fec919d |
+| Top routing | no violation | 0 router violations after 7 passes (1 h 23 min on 14 threads); ECO rounds routed clean; DRC and LVS pass | fabric-route-3, fabric-signoff-5 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks passed, open only on equiv, rtl and ir, whose pending rows have a 'tool:' reason | fabric-signoff-5, fec919d |
 | Clock insertion and skew from `clk` to every tile flop, both modes | 595 ps, 100 ps | slow 482.8 to 523.3 ps, skew 40.4 ps; fast 288.6 to 317.7 ps, skew 29.1 ps (top's wires estimated) | flat-dev-2, f43652d |
 | Flat setup and hold of the fabric with eight routed tiles | no negative slack | setup +0.8 ps (func, slow); hold +2.3 ps (func, fast), -2.0 ps on 46 result ports (shift, fast); top's wires estimated | flat-dev-2, f43652d |
-| Static IR drop at each tile placement, top and tile together, at 1.25 times the peak workload | 3% per rail | 2.46% to 2.68% (worst tile 0, VSS), on the global-routed top and the signed-off tile | ir-placement-2, 0ea247c |
-| Static IR drop of the top at the peak workload (sign-off) | 1.2% per rail | 3.96% VDD, 2.10% VSS at the tile instances, where the analysis draws each tile's whole current; 7.95 and 8.36 mV (1.14%, 1.19%) on the top's own cells | fabric-signoff-2, bb7fccc |
+| Static IR drop at each tile placement, top and tile together, at 1.25 times the peak workload | 3% per rail | 2.49% to 2.68% (worst tile 0, VSS), on the routed top and the signed-off tile | ir-placement-3, 720b96d |
+| Static IR drop of the top at the peak workload (sign-off) | 1.2% per rail | 3.95% VDD, 2.09% VSS at the tile instances, where the analysis draws each tile's whole current (open, 'tool:' row) | fabric-signoff-5, fec919d |
 | Static IR drop of the top at the tiles' feed points, 1.0 times the workload | 1.2% per rail | 1.11% VDD, 1.00% VSS (floorplan, top's own cells not drawing) | fabric-grid-probe-1, 776f2d7 |
 | Tile routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass | tile-signoff-9 |
-| Scan shift through every chain | every chain shifts its traced length | tile 16 chains of 439 to 440 flops, fabric 17 chains of 100 to 4,207 flops (67,283 scan flops), all pass on the routed top | fabric-signoff-2 record, bb7fccc |
+| Scan shift through every chain | every chain shifts its traced length | tile 16 chains of 439 to 440 flops, fabric 17 chains of 100 to 4,206 flops (67,283 scan flops), all pass on the final databases | make scan-shift, make scan-shift-fabric, fec919d |
 | Tile latency, header in to key out, result in to header out | at most 4 and 4 cycles | 3 and 2, by RTL assertion | bench |
 
 RTL freeze: the RTL of commit 71b6c41 was frozen. Two changes have been made since, each with its reason from a
@@ -54,7 +56,8 @@ assertions' registers do not reach the netlist.
 Closed: the specification and interface, the RTL at full size with `TENANTS` = 6, the self-checking bench
 (12 runs, all passing, mutants above both bars at both levels), and the tile at the present RTL: SIGNOFF PASS
 in tile-signoff-9 (commit 7eaca2c, 26 checks, recorded in `runs/signoff.csv`). Its margins are thin: setup
-+6.1 ps, hold +0.1 ps at the fast corner.
++6.1 ps, hold +0.1 ps at the fast corner. The top ends SIGNOFF OPEN (fabric-signoff-5): every check that is
+not open on a 'tool:' row passes.
 
 The tile's way there, at the RTL of commit 5786d50:
 
@@ -92,7 +95,12 @@ fabric-route-3 (commit 720b96d, on a copy of the views of tile-signoff-8's tile,
 tile's by up to 6 ps in five inputs' hold arcs) routed with no violation in 1 h 23 min on 14 threads, against
 3 h 41 min for fabric-route-2. Its sign-off, fabric-signoff-3, failed only slack (setup -17.0 ps on 21
 endpoints, hold -11.5 ps on 40); clocks (41.9 ps of slew), gatesim (24 of 24), drc, lvs and the rest passed.
-FABRIC_SIGNOFF_RESULT
+The ECO's two rounds then mended setup, hold and slew: fabric-signoff-5 (commit fec919d, final database of
+the ECO) ended SIGNOFF OPEN, 26 checks passed, open only on the three 'tool:' rows below (equiv, rtl, ir).
+Setup +5.4 ps (func, SS), hold +2.0 ps (FF), clock slew 41.9 ps, port skew 38.2 ps; gatesim 24 of 24, DRC,
+LVS and router clean; recorded in `runs/signoff.csv`. Scan shift through all 17 chains and the scan
+exceptions pass on the same database. The top is therefore not signed off (only SIGNOFF PASS is), but
+nothing fails that the top's own design could mend within the deck's rules.
 
 Open:
 
