@@ -15,6 +15,8 @@ IR_LIMIT_PCT ?= 3
 
 IR_THREADS := 4
 IR_OPENROAD = openroad -exit -no_init -threads $(IR_THREADS)
+# the drop analyses draw their maps, so they run with the GUI off screen
+IR_OPENROAD_GUI = openroad -exit -no_init -no_splash -gui -threads $(IR_THREADS)
 IR_TOTALS = tclsh scripts/ir_placement_totals.tcl
 
 # the trace's scopes: the bench's wrapper, the fabric, and tile 0, which is simulated as its netlist
@@ -42,7 +44,8 @@ ir-placement: $(IR_WORK)/fabric_result.txt $(IR_WORK)/tile_result.txt
 	  >$(IR_WORK)/totals.txt; status=$$?; cat $(IR_WORK)/totals.txt; exit $$status
 
 ir-placement-maps: $(IR_WORK)/fabric_result.txt
-	ls $(IR_WORK)/maps/*.png
+	ls $(IR_WORK)/maps/fabric_ir_VDD.png $(IR_WORK)/maps/fabric_ir_VSS.png $(IR_WORK)/maps/tile_ir_VDD.png \
+	  $(IR_WORK)/maps/tile_ir_VSS.png
 
 # the peak workload on the fabric's netlist with tile 0 as its routed netlist, traced over its window
 $(IR_WORK)/workload.vcd: $(IR_WORK)/inputs.hash $(IR_BENCH)
@@ -68,10 +71,12 @@ $(IR_WORK)/tile_power.txt: $(IR_WORK)/workload.vcd $(IR_POWER_SCRIPT)
 
 # the tile's own drop, fed at the crossings of the top's M7 straps over its M6 straps
 $(IR_WORK)/tile_result.txt: $(IR_WORK)/tile_power.txt $(IR_DROP_SCRIPTS)
+	mkdir -p $(IR_WORK)/maps
+	rm -f $(IR_WORK)/maps/tile_*.png
 	IR_TILE_ODB=$(IR_TILE_ODB) IR_TILE_POWER=$< IR_TILE_SOURCES=$(IR_TILE_SOURCES) IR_SCALE=$(IR_SCALE) \
 	  IR_SUPPLY_VOLTS=$(IR_SUPPLY_VOLTS) IR_WORK=$(IR_WORK) IR_TILE_RESULT=$@.new \
-	  IR_TILE_SHARES=$(IR_WORK)/tile_shares.txt PLATFORM_DIR=$(IR_PLATFORM) \
-	  $(IR_OPENROAD) flow/fabric/ir_tile.tcl >$(IR_WORK)/tile_drop.log 2>&1 \
+	  IR_TILE_SHARES=$(IR_WORK)/tile_shares.txt IR_MAPS=$(IR_WORK)/maps PLATFORM_DIR=$(IR_PLATFORM) \
+	  QT_QPA_PLATFORM=offscreen $(IR_OPENROAD_GUI) flow/fabric/ir_tile.tcl >$(IR_WORK)/tile_drop.log 2>&1 \
 	  || { grep -E '^(FAIL|Error|\[ERROR)' $(IR_WORK)/tile_drop.log; exit 1; }
 	mv $@.new $@
 	cat $@
@@ -79,7 +84,7 @@ $(IR_WORK)/tile_result.txt: $(IR_WORK)/tile_power.txt $(IR_DROP_SCRIPTS)
 # the top's drop with the tiles' currents at their feed points, fed at the bump landings, and its maps
 $(IR_WORK)/fabric_result.txt: $(IR_WORK)/fabric_power.txt $(IR_WORK)/tile_result.txt $(IR_DROP_SCRIPTS)
 	mkdir -p $(IR_WORK)/sources $(IR_WORK)/maps
-	rm -f $(IR_WORK)/maps/*.png
+	rm -f $(IR_WORK)/maps/fabric_*.png
 	FABRIC_ODB=$(IR_FABRIC_ODB) FABRIC_SUPPLY_VOLTS=$(IR_SUPPLY_VOLTS) \
 	  FABRIC_SOURCES_TOML=$(IR_WORK)/sources/power_sources.toml FABRIC_SOURCES_DIR=$(IR_WORK)/sources \
 	  $(IR_OPENROAD) flow/fabric/bump_sources.tcl >$(IR_WORK)/sources.log 2>&1 \
@@ -91,7 +96,7 @@ $(IR_WORK)/fabric_result.txt: $(IR_WORK)/fabric_power.txt $(IR_WORK)/tile_result
 	IR_FEEDS_ODB=$(IR_WORK)/fabric_feeds.odb IR_FABRIC_POWER=$< IR_FEEDS_POWER=$(IR_WORK)/feeds_power.txt \
 	  IR_SOURCES_DIR=$(IR_WORK)/sources IR_SCALE=$(IR_SCALE) IR_SUPPLY_VOLTS=$(IR_SUPPLY_VOLTS) IR_WORK=$(IR_WORK) \
 	  IR_FABRIC_RESULT=$@.new IR_MAPS=$(IR_WORK)/maps PLATFORM_DIR=$(IR_PLATFORM) QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init -no_splash -gui -threads $(IR_THREADS) flow/fabric/ir_placement.tcl \
+	  $(IR_OPENROAD_GUI) flow/fabric/ir_placement.tcl \
 	  >$(IR_WORK)/fabric_drop.log 2>&1 || { grep -E '^(FAIL|Error|\[ERROR)' $(IR_WORK)/fabric_drop.log; exit 1; }
 	mv $@.new $@
 	cat $@

@@ -76,3 +76,36 @@ proc worst_drop {voltage_file net_volts {pattern *} {exclude {}}} {
     }
     return $worst
 }
+
+# A picture of the last analysis's drop on one layer over the whole die. Each mark {x0 y0 x1 y1 text} is
+# outlined with rulers, which print its width and height, and labelled; the picture must be written.
+proc save_drop_map {net_name layer path {marks {}}} {
+    set die [[ord::get_db_block] getDieArea]
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Instances/Macro" visible true
+    gui::set_display_controls "Misc/Scale bar" visible true
+    gui::set_display_controls "Misc/Labels" visible true
+    gui::set_display_controls "Rulers" visible true
+    gui::clear_rulers
+    gui::clear_labels
+    set count 0
+    foreach mark $marks {
+        lassign $mark x0 y0 x1 y1 text
+        gui::add_ruler $x0 $y0 $x1 $y0 "" mark_s_$count 0
+        gui::add_ruler $x0 $y1 $x1 $y1 "" mark_n_$count 0
+        gui::add_ruler $x0 $y0 $x0 $y1 "" mark_w_$count 0
+        gui::add_ruler $x1 $y0 $x1 $y1 "" mark_e_$count 0
+        gui::add_label [expr {($x0 + $x1) / 2.0}] [expr {$y1 - 0.13 * ($y1 - $y0)}] $text center white 14 \
+            mark_label_$count
+        incr count
+    }
+    gui::set_heatmap IRDrop Net $net_name
+    gui::set_heatmap IRDrop Layer $layer
+    gui::set_heatmap IRDrop ShowLegend 1
+    gui::set_display_controls "Heat Maps/IR Drop" visible true
+    file delete $path
+    save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] -width 3200 $path
+    if {![file exists $path]} {
+        error "no map of $net_name written to $path"
+    }
+}

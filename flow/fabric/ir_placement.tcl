@@ -15,6 +15,19 @@ utl::info FLW 934 [format "tiles: %d feed points, %.3f mW on each rail at %.2f t
 set_pdnsim_net_voltage -net VDD -voltage [dict get $volts VDD]
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
+# the tile placements, west to east, as the feed points are numbered
+set tiles {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "hvr_tile"} {
+        lappend tiles [list [lindex [$inst getLocation] 0] [$inst getBBox]]
+    }
+}
+set tiles [lsort -integer -index 0 $tiles]
+if {[llength $tiles] != 8} {
+    error "[llength $tiles] instances of hvr_tile, 8 expected"
+}
+set marks [dict create VDD {} VSS {}]
+
 set result [open $::env(IR_FABRIC_RESULT) w]
 foreach net_name {VDD VSS} {
     set voltage_file $::env(IR_WORK)/fabric_$net_name.voltage.csv
@@ -22,25 +35,17 @@ foreach net_name {VDD VSS} {
     for {set index 0} {$index < 8} {incr index} {
         lassign [worst_drop $voltage_file [dict get $volts $net_name] ir_feed_${index}_*] drop x y inst
         puts $result [format "tile%d %s %.3f %s %s %s" $index $net_name [expr {$drop * 1e3}] $x $y $inst]
+        set box [lindex $tiles $index 1]
+        dict lappend marks $net_name [list {*}[lmap corner [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+            {ord::dbu_to_microns $corner}] [format "tile %d: top %.2f mV" $index [expr {$drop * 1e3}]]]
     }
     lassign [worst_drop $voltage_file [dict get $volts $net_name] * ir_feed_*] drop x y inst
     puts $result [format "top %s %.3f %s %s %s" $net_name [expr {$drop * 1e3}] $x $y $inst]
 
-    # map of the drop on the M7 straps, which feed the tiles, over the whole die
+    # map of the drop on the M7 straps, which feed the tiles, over the whole die, each tile placement
+    # outlined and labelled with the top's worst drop at its feed points
     if {$::env(IR_MAPS) ne ""} {
-        set die [[ord::get_db_block] getDieArea]
-        gui::set_display_controls "*" visible false
-        gui::set_display_controls "Instances/Macro" visible true
-        gui::set_display_controls "Misc/Scale bar" visible true
-        gui::set_heatmap IRDrop Net $net_name
-        gui::set_heatmap IRDrop Layer M7
-        gui::set_heatmap IRDrop ShowLegend 1
-        gui::set_display_controls "Heat Maps/IR Drop" visible true
-        save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] -width 3200 \
-            $::env(IR_MAPS)/fabric_ir_$net_name.png
-        if {![file exists $::env(IR_MAPS)/fabric_ir_$net_name.png]} {
-            error "no map of $net_name written"
-        }
+        save_drop_map $net_name M7 $::env(IR_MAPS)/fabric_ir_$net_name.png [dict get $marks $net_name]
     }
 }
 close $result

@@ -51,6 +51,10 @@ foreach net_name {VDD VSS} {
         -voltage_file $::env(IR_WORK)/tile_$net_name.voltage.csv
     lassign [worst_drop $::env(IR_WORK)/tile_$net_name.voltage.csv [dict get $volts $net_name]] drop x y inst
     puts $result [format "tile %s %.3f %s %s %s" $net_name [expr {$drop * 1e3}] $x $y $inst]
+    # map of the tile's own drop on the cells' M1 rails, fed at the feed points
+    if {$::env(IR_MAPS) ne ""} {
+        save_drop_map $net_name M1 $::env(IR_MAPS)/tile_ir_$net_name.png
+    }
 }
 close $result
 
