@@ -207,8 +207,8 @@ $(FABRIC_STAMPS)/eco.hash: $(FABRIC_ECO_RESULTS)/eco_1.odb FORCE
 	  flow/fabric/eco_setup.tcl flow/common/eco.tcl flow/common/extract.tcl flow/fabric/pre_global_route.tcl \
 	  flow/fabric/pre_final_report.tcl $(abspath $(BUILD))/tile/final.gds, $(FABRIC_ECO_SETTINGS))
 
-# second round, slow corner alone, on the wires extracted again: setup; then the final database and GDS
-$(FABRIC_WORK)/final.odb: $(FABRIC_STAMPS)/eco.hash
+# second round, slow corner alone, on the wires extracted again: setup
+$(FABRIC_ECO_RESULTS)/eco_2.odb: $(FABRIC_STAMPS)/eco.hash
 	$(FABRIC_BACK_END_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl \
 	  RUN_LOG_NAME_STEM=6_0_extract_setup ECO_ODB=$(FABRIC_ECO_RESULTS)/eco_1.odb \
 	  ECO_SPEF=$(FABRIC_ECO_RESULTS)/eco_1.spef >/dev/null
@@ -216,6 +216,30 @@ $(FABRIC_WORK)/final.odb: $(FABRIC_STAMPS)/eco.hash
 	  RUN_LOG_NAME_STEM=6_0_eco_setup ECO_ODB=$(FABRIC_ECO_RESULTS)/eco_1.odb FABRIC_SDC=$(CURDIR)/constraints/hvr_fabric.sdc \
 	  ECO_SPEF=$(FABRIC_ECO_RESULTS)/eco_1.spef FABRIC_ECO_SETUP_MARGIN=$(FABRIC_ECO_SETUP_MARGIN) >/dev/null
 	grep -E 'FLW-09(3[01]|42)' $(FABRIC_WORK)/logs/asap7/hvr_fabric/eco/6_0_eco_setup.log
+	mv $(FABRIC_ECO_RESULTS)/6_1_fill.odb $@
+
+# Third round, both corners, on the wires extracted again: RVT cells swapped to their LVT twins on the paths
+# within the setup margin and at the pins near the slew limit, no wire changed; then the final database
+# and GDS. A cell whose output has less hold slack than the guard keeps its threshold.
+FABRIC_ECO_SWAP_SETUP_MARGIN := 20
+FABRIC_ECO_SWAP_HOLD_GUARD := 10
+FABRIC_ECO_SWAP_SETTINGS := swap_setup_margin=$(FABRIC_ECO_SWAP_SETUP_MARGIN) \
+  swap_hold_guard=$(FABRIC_ECO_SWAP_HOLD_GUARD)
+
+$(FABRIC_STAMPS)/eco_3.hash: $(FABRIC_ECO_RESULTS)/eco_2.odb FORCE
+	$(call fabric_hash,$(FABRIC_ECO_RESULTS)/eco_2.odb $(FABRIC_CONFIG) $(FABRIC_BACK_END) constraints/hvr_fabric.sdc \
+	  flow/fabric/eco_swap.tcl flow/common/eco.tcl flow/common/extract.tcl flow/fabric/pre_final_report.tcl \
+	  flow/fabric/net_names.tcl $(abspath $(BUILD))/tile/final.gds, $(FABRIC_ECO_SWAP_SETTINGS))
+
+$(FABRIC_WORK)/final.odb: $(FABRIC_STAMPS)/eco_3.hash
+	$(FABRIC_BACK_END_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl \
+	  RUN_LOG_NAME_STEM=6_0_extract_swap ECO_ODB=$(FABRIC_ECO_RESULTS)/eco_2.odb \
+	  ECO_SPEF=$(FABRIC_ECO_RESULTS)/eco_2.spef >/dev/null
+	$(FABRIC_BACK_END_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/fabric/eco_swap.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_swap ECO_ODB=$(FABRIC_ECO_RESULTS)/eco_2.odb FABRIC_SDC=$(CURDIR)/constraints/hvr_fabric.sdc \
+	  ECO_SPEF=$(FABRIC_ECO_RESULTS)/eco_2.spef FABRIC_ECO_SWAP_SETUP_MARGIN=$(FABRIC_ECO_SWAP_SETUP_MARGIN) \
+	  FABRIC_ECO_SWAP_HOLD_GUARD=$(FABRIC_ECO_SWAP_HOLD_GUARD) >/dev/null
+	grep -E 'FLW-09(3[01]|47)' $(FABRIC_WORK)/logs/asap7/hvr_fabric/eco/6_0_eco_swap.log
 	cp $(FABRIC_ECO_RESULTS)/6_1_fill.sdc $(FABRIC_ECO_RESULTS)/6_final.sdc
 	$(FABRIC_BACK_END_ORFS) FLOW_VARIANT=eco ADDITIONAL_GDS=$(abspath $(BUILD))/tile/final.gds do-6_report do-gds
 	cp $(FABRIC_ECO_RESULTS)/6_final.gds $(FABRIC_WORK)/final.gds
