@@ -219,8 +219,8 @@ $(FABRIC_ECO_RESULTS)/eco_2.odb: $(FABRIC_STAMPS)/eco.hash
 	mv $(FABRIC_ECO_RESULTS)/6_1_fill.odb $@
 
 # Third round, both corners, on the wires extracted again: RVT cells swapped to their LVT twins on the paths
-# within the setup margin and at the pins near the slew limit, no wire changed; then the final database
-# and GDS. A cell whose output has less hold slack than the guard keeps its threshold.
+# within the setup margin and at the pins near the slew limit, no wire changed. A cell whose output has
+# less hold slack than the guard keeps its threshold.
 FABRIC_ECO_SWAP_SETUP_MARGIN := 20
 FABRIC_ECO_SWAP_HOLD_GUARD := 10
 FABRIC_ECO_SWAP_SETTINGS := swap_setup_margin=$(FABRIC_ECO_SWAP_SETUP_MARGIN) \
@@ -231,7 +231,7 @@ $(FABRIC_STAMPS)/eco_3.hash: $(FABRIC_ECO_RESULTS)/eco_2.odb FORCE
 	  flow/fabric/eco_swap.tcl flow/common/eco.tcl flow/common/extract.tcl flow/fabric/pre_final_report.tcl \
 	  flow/fabric/net_names.tcl $(abspath $(BUILD))/tile/final.gds, $(FABRIC_ECO_SWAP_SETTINGS))
 
-$(FABRIC_WORK)/final.odb: $(FABRIC_STAMPS)/eco_3.hash
+$(FABRIC_ECO_RESULTS)/eco_3.odb: $(FABRIC_STAMPS)/eco_3.hash
 	$(FABRIC_BACK_END_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl \
 	  RUN_LOG_NAME_STEM=6_0_extract_swap ECO_ODB=$(FABRIC_ECO_RESULTS)/eco_2.odb \
 	  ECO_SPEF=$(FABRIC_ECO_RESULTS)/eco_2.spef >/dev/null
@@ -240,6 +240,24 @@ $(FABRIC_WORK)/final.odb: $(FABRIC_STAMPS)/eco_3.hash
 	  ECO_SPEF=$(FABRIC_ECO_RESULTS)/eco_2.spef FABRIC_ECO_SWAP_SETUP_MARGIN=$(FABRIC_ECO_SWAP_SETUP_MARGIN) \
 	  FABRIC_ECO_SWAP_HOLD_GUARD=$(FABRIC_ECO_SWAP_HOLD_GUARD) >/dev/null
 	grep -E 'FLW-09(3[01]|47)' $(FABRIC_WORK)/logs/asap7/hvr_fabric/eco/6_0_eco_swap.log
+	mv $(FABRIC_ECO_RESULTS)/6_1_fill.odb $@
+
+# Fourth round, both corners: a repeater off the path between its driver and loads, at a pin near the
+# slew limit, placed again between them and its two nets routed again; then the final database and GDS.
+$(FABRIC_STAMPS)/eco_4.hash: $(FABRIC_ECO_RESULTS)/eco_3.odb FORCE
+	$(call fabric_hash,$(FABRIC_ECO_RESULTS)/eco_3.odb $(FABRIC_CONFIG) $(FABRIC_BACK_END) constraints/hvr_fabric.sdc \
+	  flow/fabric/eco_move.tcl flow/common/eco.tcl flow/common/extract.tcl flow/fabric/pre_global_route.tcl \
+	  flow/fabric/pre_final_report.tcl flow/fabric/net_names.tcl $(abspath $(BUILD))/tile/final.gds, \
+	  $(FABRIC_ECO_SETTINGS))
+
+$(FABRIC_WORK)/final.odb: $(FABRIC_STAMPS)/eco_4.hash
+	$(FABRIC_BACK_END_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl \
+	  RUN_LOG_NAME_STEM=6_0_extract_move ECO_ODB=$(FABRIC_ECO_RESULTS)/eco_3.odb \
+	  ECO_SPEF=$(FABRIC_ECO_RESULTS)/eco_3.spef >/dev/null
+	$(FABRIC_BACK_END_ORFS) NUM_CORES=$(FABRIC_DRT_THREADS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/fabric/eco_move.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_move ECO_ODB=$(FABRIC_ECO_RESULTS)/eco_3.odb FABRIC_SDC=$(CURDIR)/constraints/hvr_fabric.sdc \
+	  ECO_SPEF=$(FABRIC_ECO_RESULTS)/eco_3.spef >/dev/null
+	grep -E 'FLW-09(3[0169]|4[89]|50)' $(FABRIC_WORK)/logs/asap7/hvr_fabric/eco/6_0_eco_move.log
 	cp $(FABRIC_ECO_RESULTS)/6_1_fill.sdc $(FABRIC_ECO_RESULTS)/6_final.sdc
 	$(FABRIC_BACK_END_ORFS) FLOW_VARIANT=eco ADDITIONAL_GDS=$(abspath $(BUILD))/tile/final.gds do-6_report do-gds
 	cp $(FABRIC_ECO_RESULTS)/6_final.gds $(FABRIC_WORK)/final.gds
