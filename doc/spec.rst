@@ -53,16 +53,17 @@ without a module name. The block counters add 912 flops and the register bus, br
      - 8,666
    * - Top's own cells
      - 27,250
-     - 43,120
-     - 9,583
+     - 38,726
+     - 5,186
    * - Fabric
      - 236,730
-     - 330,120
-     - 78,911
+     - 325,726
+     - 74,514
 
 The plan's total of about 231,000 cells (eight tiles of 27,000 and the top's 15,000) compares with the
 236,730 cells at synthesis. Placement adds the hold buffers, the clock tree and the repair buffers. The
-placed figures come from the final databases of tile-signoff-9 and fabric-signoff-5.
+placed figures come from the final databases of tile-signoff-9 and fabric-signoff-8 (hold buffers are the
+cells that the repair names ``hold*``; fillers and tap cells are not counted).
 
 Data flow
 ---------

@@ -4,13 +4,14 @@ REPORTS_LIBRARY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 REPORTS_SCRIPT := python3 scripts/report_handoff.py
 
 # the runs that the hand-off reports are of: each level's sign-off folder, the flat run's folder, and the
-# final databases that sign-off read
-REPORTS_TILE_SIGNOFF ?= $(BUILD)/so_tile9
-REPORTS_FABRIC_SIGNOFF ?= $(BUILD)/so_fab5
+# final databases that sign-off read; by default the folders that make signoff writes, under plain names,
+# while a recorded run is named on the command line
+REPORTS_TILE_SIGNOFF ?= $(BUILD)/signoff/hvr_tile
+REPORTS_FABRIC_SIGNOFF ?= $(BUILD)/signoff/hvr_fabric
 REPORTS_FLAT ?= $(BUILD)/flat
-REPORTS_TILE_RUN ?= tile-signoff-9
-REPORTS_FABRIC_RUN ?= fabric-signoff-5
-REPORTS_FLAT_RUN ?= flat-1
+REPORTS_TILE_RUN ?= tile-signoff
+REPORTS_FABRIC_RUN ?= fabric-signoff
+REPORTS_FLAT_RUN ?= flat
 REPORTS_TILE_ODB ?= $(BUILD)/tile/final.odb
 REPORTS_FABRIC_ODB ?= $(BUILD)/fabric/final.odb
 

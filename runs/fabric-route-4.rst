@@ -94,6 +94,53 @@ The first ECO round crashed in its setup repair (signal 11 in ``rsz::Resizer::st
 ``UnbufferMove``) after 22 iterations at -6.4 ps. Setup is now repaired without buffer removal, and hold in
 a pass of its own whose RSZ-0060 stop is caught. Started again at commit 34dc931, the first round read the
 routed top at setup -24.6 ps (27 endpoints) and hold -1.4 ps (2 endpoints) with both corners loaded, changed
-56 cells (6 hold buffers) and routed 104 nets again to 0 violations. The second round, at the slow corner
-alone, was running when the session ended. The final database, its sign-off, and flat timing on it are
-still to run.
+56 cells (6 hold buffers) and routed 104 nets again to 0 violations.
+
+The second round (slow corner alone, ``6_0_eco_setup.log``, run to its end at commit 3296749)::
+
+   [INFO FLW-0930] after the first round, slow corner: setup -4.5 ps (1 endpoints), hold 20.5 ps (0 endpoints)
+   [INFO FLW-0930] setup repaired, slow corner: setup 7.2 ps (0 endpoints), hold 20.5 ps (0 endpoints)
+   [INFO FLW-0931] eco: 8 cells added or resized, 4 nets routed again
+   [INFO FLW-0939] eco: no access point at gen_tile\[2\].staging.gen_context\[4\].gen_word\[4\].stored\[23\]$_DFF_P_/SE; all 44196 routed nets routed again
+
+The router stopped on a pin of an untouched net (DRT-1231), so every net was routed again along its guides
+(0 violations). The new wires moved the staging reads by about 20 ps, and the sign-off of that database,
+fabric-signoff-6, ended SIGNOFF FAIL on two items besides the open ``ir`` row:
+
+- ``slack setup/func/SS``: -12.4 ps, ``gen_tile[4].staging.select[2]`` to ``read_data[11]``, 1 of 28,603
+  endpoints; hold +3.1 ps at FF in both modes;
+- ``electrical slew/*``: one pin, ``gen_tile[4].staging.cfg_context[0]`` D, 0.334 ns (SS) against 0.32 ns.
+
+Two rounds were added, each seen to leave the wires it does not need alone:
+
+- The third round (commit 9eaf899, ``flow/fabric/eco_swap.tcl``) swaps RVT cells to their LVT twins, which
+  have the same outline, pins and obstructions in the LEF (only the threshold implant differs), on every
+  path within 20 ps of setup and at every driver of a pin within 20 ps of the slew limit, unless the cell's
+  output has under 10 ps of hold. Both corners loaded; its timer read the database as sign-off did::
+
+     [INFO FLW-0930] after the second round: setup -12.4 ps (1 endpoints), hold 2.8 ps (0 endpoints)
+     [INFO FLW-0930] pass 1, 56 cells swapped: setup 11.1 ps (0 endpoints), hold 2.8 ps (0 endpoints)
+     [INFO FLW-0931] eco: 75 cells swapped to LVT, no net routed again
+     [INFO FLW-0930] swapped: setup 13.3 ps (0 endpoints), hold 2.8 ps (0 endpoints)
+
+  Its sign-off, fabric-signoff-7 (stopped during ``drc`` once the next round was ready), passed ``slack``
+  (30 of 30) and still failed the one slew pin, at 0.330 ns: the swap of its driver, the repeater
+  ``wire8291`` (BUFx16f), gained only 4 ps, since the net is long, not the driver weak.
+- ``wire8291`` stood at the die's north edge (497.4, 115.2 um) while the buffer driving it and the flop it
+  drives sit in the strip, at y = 14 and 21 um: its nets ran about 200 um up and back, its output net alone
+  101 um. The fourth round (commit bd124f0, ``flow/fabric/eco_move.tcl``) places such a repeater again at
+  the middle of its driver and loads and routes its two nets again::
+
+     [INFO FLW-0949] eco: slew 330.1 ps, hold 236.6 ps at gen_tile[4].staging.cfg_context[0]$_DFF_P_/D: repeater wire8291 from (497.4, 115.2) to (449.0, 17.6) um
+     [INFO FLW-0931] eco: 1 cells added or resized, 2 nets routed again
+     [INFO DRT-0199]   Number of violations = 0.
+
+  The router took three passes (12, 2, 1, then 0 violations) and found no pin without access, so no other
+  net was routed again.
+
+The scan inputs that reach tile 0 are long too: ``scan_in[k]`` enters at the middle of the south edge
+(x = 360 to 373 um) and its input buffer drives tile 0's west pins (x = 5 um) over about 450 um, for up to
+1.16 ns of slew at the tile pin (``gen_tile[0].tile/scan_in[10]``, slow corner, the third round's log).
+Sign-off's slew check did not report these pins, which are inputs of the hardened tile, whose Liberty view
+sets no ``max_transition``; the specification's 0.32 ns limit applies to them all the same. Shift runs at
+10 ns, but the nets are left unbuffered: an open weakness, listed in the README.

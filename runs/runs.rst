@@ -454,3 +454,58 @@ the fast corner, both in ps. Records of single runs are the other pages in this 
      - not routed
      - not routed
      - not measured
+   * - fabric-signoff-6
+     - 3296749
+     - fabric
+     - fabric-route-4 after the ECO's second round, which routed every net again (DRT-1231); sign-off:
+       SIGNOFF FAIL on slack (setup -12.4 ps, 1 endpoint) and electrical (one pin 0.334 ns), open on ir
+     - -12.4
+     - -0.012 (1 endpoint)
+     - +3.1
+     - 0
+     - 0
+     - 7,105 (cells)
+   * - fabric-signoff-7
+     - 9eaf899
+     - fabric
+     - after the ECO's third round (75 RVT cells swapped to LVT, no wire changed); sign-off stopped during
+       drc: slack 30 of 30 PASS, electrical FAIL (one pin 0.330 ns)
+     - +13.3 (ECO's timer)
+     - 0
+     - +3.1
+     - 0
+     - not run
+     - 7,105 (cells)
+   * - fabric-signoff-8
+     - bd124f0
+     - fabric
+     - after the ECO's fourth round (one repeater placed again, 2 nets routed again); sign-off: SIGNOFF OPEN,
+       28 passed, open only on the tool: row ir; recorded
+     - +13.3
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 7,105 (cells)
+   * - flat-3
+     - bd124f0
+     - fabric, flat
+     - flat timing and clock insertion of fabric-signoff-8's final top with eight tiles of tile-signoff-9:
+       both PASS (setup +12.4 ps, hold +1.3 ps; insertion 486.5 to 560.1 ps, skew 73.6 ps, slow)
+     - +12.4
+     - 0
+     - +1.3
+     - 0
+     - not judged
+     - not measured
+   * - ir-placement-4
+     - bd124f0
+     - fabric and tile
+     - static drop at each tile placement on the final databases at 1.25 times the workload: PASS, worst
+       2.68% (tile 0, VSS); maps with the placements marked
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not judged
+     - not measured

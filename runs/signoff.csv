@@ -3,20 +3,20 @@ hvr_fabric,bench_cycles,11963
 hvr_fabric,bench_line_rate_gbps,806.43
 hvr_fabric,bench_window_end_ns,9426.29
 hvr_fabric,bench_window_start_ns,7409.7
-hvr_fabric,cell_area_um2,7425.19
+hvr_fabric,cell_area_um2,7105.34
 hvr_fabric,core_area_um2,92153.9
 hvr_fabric,die_area_um2,93392.9
 hvr_fabric,excepted_endpoints,408
 hvr_fabric,exceptions,16
-hvr_fabric,hold_slack_ns,0.002007
+hvr_fabric,hold_slack_ns,0.003139
 hvr_fabric,max_delays_ns,10.8333
 hvr_fabric,multicycles,23
 hvr_fabric,period_ns,0.8333
-hvr_fabric,power_mw,258.546
-hvr_fabric,setup_slack_ns,0.005357
+hvr_fabric,power_mw,258.417
+hvr_fabric,setup_slack_ns,0.013264
 hvr_fabric,synth_cells,27250
 hvr_fabric,timed_endpoints,59500
-hvr_fabric,wire_length_um,412159
+hvr_fabric,wire_length_um,403910
 hvr_tile,bench_cycles,11963
 hvr_tile,bench_line_rate_gbps,806.43
 hvr_tile,bench_window_end_ns,9426.29
