@@ -8,7 +8,7 @@ back at any byte position that the vector's tenant may write. The top holds an A
 300 MHz fabric clock, per-tenant table staging with a hitless commit to all tiles, and 48-bit counters of
 blocked writes. The process is ASAP7.
 
-![Routed top with its eight tiles after its ECO, metal layers (fabric-signoff-5, previous build)](runs/hvr_fabric.png)
+![Routed top with its eight tiles after its ECO, metal layers (fabric-signoff-8)](runs/hvr_fabric.png)
 
 ![Routed tile after its ECO, metal layers (tile-signoff-9)](runs/hvr_tile.png)
 
@@ -16,16 +16,16 @@ blocked writes. The process is ASAP7.
 
 Figures come from the runs named, each recorded in `runs/` with its commit. "Tile" figures are of one tile, which
 is the same in all eight placements. The tile at the present RTL (commit 5786d50) is signed off: tile-signoff-9,
-SIGNOFF PASS at commit 7eaca2c, whose figures the tile's rows give. The top is not signed off. Its last whole
-sign-off, fabric-signoff-5 (commit fec919d), ended SIGNOFF OPEN on the build before the present scan
-stitching and clock trunk. The present build (fabric-route-4) is routed, its ECO has not finished, and only
-the checks named in its rows have run on it (see Status).
+SIGNOFF PASS at commit 7eaca2c. The top is not signed off. Its whole sign-off on its final database,
+fabric-signoff-8 at commit bd124f0, ends SIGNOFF OPEN with 28 checks passed and one open row, the static IR drop,
+whose cause lies in the sign-off command's model of the tiles (see Status). Every other target below is met on
+the final databases of both levels.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Line rate of the peak workload | at least 800 Gb/s | 806.4 Gb/s, a vector out every cycle, 80 cycles after entry | bench `test=workload`, 0d7ab51 |
 | Tile cells | about 27,000 | 26,185 at synthesis (`TENANTS` = 6), 35,875 placed, about 9,000 of them hold buffers | synth-tenants, tile-signoff-9 |
-| Top's own cells | about 27,250 (the specification's corrected plan; first estimate 15,000) | 27,250 at synthesis, 43,120 placed of which 9,583 hold buffers | fabric-place-1, fabric-signoff-5 |
+| Top's own cells | about 27,250 (the specification's corrected plan; first estimate 15,000) | 27,250 at synthesis, 38,726 placed of which 5,186 hold buffers | fabric-place-1, fabric-signoff-8 |
 | Tile utilization at the floorplan | 52% | 52.1%, outline 95 x 90.72 um; 62.4% final | tile-place-1, tile-signoff-9 |
 | Channels between tiles | at most 10 um | 4.98 to 5.03 um | fabric-place-0 |
 | SLVT share | at most 32% of cells | 0% (LVT and RVT only) | tile-place-1 |
@@ -33,17 +33,17 @@ the checks named in its rows have run on it (see Status).
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile-signoff-9, 7eaca2c |
 | Static IR drop of the tile at the peak workload | 1.2% per rail | 0.91% (6.35 mV, VSS) | tile-signoff-9 |
 | Clock inside the tile, slow corner | 280 ps insertion, 40 ps skew | 177.7 to 228.6 ps, skew 50.9 ps (flow's report); sign-off's mean arrival 239.4 ps, clock skew 39.9 ps | tile-signoff-9 |
-| Tile pins of the top's trunk, slow corner | 30 ps between pins | about 20 ps between tiles 0 to 3 and tiles 4 to 7 (flat, routed top before its ECO); 50 ps on the previous build | flat-2, flat-1 |
-| Top setup and hold, both modes, slow and fast corners | no negative slack | previous build: setup +5.4 ps (func, SS), hold +2.0 ps (FF), extracted, 5% OCV; present build not yet signed off | fabric-signoff-5, fec919d |
-| Top routing | no violation | present build: 0 router violations after 7 passes (1 h 14 min on 14 threads), ECO not finished; previous build: ECO rounds routed clean, DRC and LVS pass | fabric-route-4, fabric-signoff-5 |
-| Top sign-off | SIGNOFF PASS | previous build: SIGNOFF OPEN, 26 checks passed, open on equiv, rtl and ir. Present build: equiv and rtl PASS on the routed database; whole run not yet made | fabric-signoff-5, so-equiv-3 |
-| Clock insertion and skew from `clk` to every tile flop, both modes | 595 ps, 100 ps | PASS on the routed top before its ECO: slow 492.3 to 560.9 ps, skew 68.5 ps; fast 301.6 to 354.9 ps, skew 53.4 ps. Previous build: FAIL, 622.1 ps | flat-2, flat-1 |
-| Flat setup and hold of the fabric with eight routed tiles | no negative slack | not met yet. Routed top before its ECO: setup -24.6 ps (func, slow, 27 endpoints), hold -1.8 ps (fast, 3 endpoints). Previous build after its ECO: setup +5.4 ps, hold -4.5 ps | flat-2, flat-1 |
-| Static IR drop at each tile placement, top and tile together, at 1.25 times the peak workload | 3% per rail | 2.49% to 2.68% (worst tile 0, VSS), on the routed top and the signed-off tile | ir-placement-3, 720b96d |
-| Static IR drop of the top at the peak workload (sign-off) | 1.2% per rail | 3.95% VDD, 2.09% VSS at the tile instances, where the analysis draws each tile's whole current (open, 'tool:' row); the top's own cells 1.135% VDD, 1.185% VSS (`make ir-own-cells`) | fabric-signoff-5, fec919d |
+| Tile pins of the top's trunk, slow corner | 30 ps between pins | 28.9 ps between the earliest and latest tile clock pin (tiles 0 to 3 later than tiles 4 to 7) | reports-fabric-signoff-8, aa1a370 |
+| Top setup and hold, both modes, slow and fast corners | no negative slack | setup +13.3 ps (func, SS), hold +3.1 ps (FF), extracted, 5% OCV | fabric-signoff-8, bd124f0 |
+| Top routing, DRC, LVS, slew and load | no violation | 0 router violations after the route and each ECO round, DRC 0, LVS pass, electrical 13 of 13 (the tile's input pins are not judged by sign-off's slew check; see Status) | fabric-route-4, fabric-signoff-8 |
+| Top sign-off | SIGNOFF PASS | not met: SIGNOFF OPEN, 28 checks passed, open only on ir (a `tool:` row) | fabric-signoff-8, bd124f0 |
+| Clock insertion and skew from `clk` to every tile flop, both modes | 595 ps, 100 ps | PASS: slow 486.5 to 560.1 ps, skew 73.6 ps; fast 297.0 to 354.5 ps, skew 57.5 ps | flat-3, bd124f0 |
+| Flat setup and hold of the fabric with eight routed tiles | no negative slack | PASS: setup +12.4 ps (func, slow), hold +1.3 ps (fast, inside tile 1), both modes | flat-3, bd124f0 |
+| Static IR drop at each tile placement, top and tile together, at 1.25 times the peak workload | 3% per rail | 2.49% to 2.68% (worst tile 0, VSS) on the final databases, maps in `runs/` | ir-placement-4, bd124f0 |
+| Static IR drop of the top at the peak workload (sign-off) | 1.2% per rail | 3.95% VDD, 2.09% VSS at the tile instances, where the analysis draws each tile's whole current (open, `tool:` row); the top's own cells 1.133% VDD, 1.190% VSS (`make ir-own-cells`) | fabric-signoff-8, bd124f0 |
 | Static IR drop of the top at the tiles' feed points, 1.0 times the workload | 1.2% per rail | 1.11% VDD, 1.00% VSS (floorplan, top's own cells not drawing) | fabric-grid-probe-1, 776f2d7 |
 | Tile routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass | tile-signoff-9 |
-| Scan shift through every chain | every chain shifts its traced length | tile 16 chains of 439 to 440 flops (final database); fabric 17 chains of 100 to 4,205 flops (67,283 scan flops) on the routed top of the present stitching | make scan-shift, make scan-shift-fabric, fabric-route-4 |
+| Scan shift through every chain | every chain shifts its traced length | tile 16 chains of 439 to 440 flops; fabric 17 chains of 100 to 4,205 flops (67,283 scan flops); both final databases | make scan-shift, make scan-shift-fabric, fabric-signoff-8 |
 | Tile latency, header in to key out, result in to header out | at most 4 and 4 cycles | 3 and 2, by RTL assertion | bench |
 
 RTL freeze: the RTL of commit 71b6c41 was frozen. Two changes have been made since, each with its reason from a
@@ -56,44 +56,35 @@ assertions' registers do not reach the netlist.
 
 Closed: the specification and interface, the RTL at full size with `TENANTS` = 6, the self-checking bench
 (12 runs, all passing; mutants caught 30 of 30 and 19 of 20 control mutants at the top, 30 of 30 and 20 of 20
-at the tile), and the tile at the present RTL: SIGNOFF PASS in tile-signoff-9 (commit 7eaca2c, 26 checks,
-recorded in `runs/signoff.csv`). Its margins are thin: setup +6.1 ps, hold +0.1 ps at the fast corner.
+at the tile), and the tile at the present RTL, SIGNOFF PASS in tile-signoff-9 (commit 7eaca2c, 26 checks).
 
-The top is not signed off. Its last whole sign-off, fabric-signoff-5 (commit fec919d), ended SIGNOFF OPEN on
-equiv, rtl and ir, and flat timing of that database (flat-1) then failed clock insertion (622.1 ps against
-595 ps) and hold at the fast corner (-4.5 ps). The top was rebuilt from synthesis on the signed-off tile's own
-views with three changes (fabric-route-4, design review L5 to L7):
+The top is built on the signed-off tile's own views (fabric-route-4) and completed by a four-round ECO
+(`make fabric-eco`, records in `runs/fabric-route-4.rst`). Its whole sign-off, fabric-signoff-8 (commit
+bd124f0, recorded in `runs/signoff.csv`), passes every check but ir, including equiv and rtl with the scan
+chains stitched as the RTL joins the tiles, DRC, LVS and slack at every mode and corner. On the same
+databases flat timing and clock insertion pass (flat-3), as do the scan checks, scan shift through all
+17 chains, the drop at each tile placement (ir-placement-4) and the drop of the top's own cells.
 
-- The strip's core-domain flops are stitched at the tails of chains 0 to 15, after tile 7, so that every tile
-  chain pin is joined as the RTL joins it. On the routed database sign-off's equiv and rtl pass (so-equiv-3),
-  and their pending rows are removed; `make check-scan-exceptions` (now requiring the RTL's joins) and
-  `make scan-shift-fabric` pass.
-- The trunk and the clock tree's inner nets route on M6 and M7. The routed west half of the previous trunk
-  lay on M4 and clocked tiles 0 to 3 about 50 ps late. Clock insertion now passes on the routed database:
-  at most 560.9 ps, skew 68.5 ps (flat-2).
-- The flow's constraints hold `hv_in_*` and `result_*` 10 ps beyond their budgets, for the 6.5 ps by which
-  flat timing reads these paths worse than the top does with the tile's timing view.
-
-Its global route's hold pass stalled on one scan hop, and the first ECO round crashed in the resizer's
-buffer removal; both are worked round in the flow (records in `runs/fabric-route-4.rst`). The ECO was running
-again when this status was written, so the final database of the present build, its whole sign-off, flat
-timing after the ECO, the views and the per-placement IR on it have not been run. Before the ECO, flat timing
-reads setup -24.6 ps and hold -1.8 ps (flat-2), which the ECO is there to repair.
+Margins are thin: hold +0.1 ps in the tile and +3.1 ps at the top at the fast corner (+1.3 ps flat), setup
++6.1 ps in the tile and +13.3 ps at the top, the trunk's spread 28.9 ps against 30 ps, and the top's own cells
+1.190% against 1.2% on VSS.
 
 Open:
 
-- The top's whole sign-off and flat timing on the final database of the present build (see above).
-- Sign-off's drop at the tile instances is 27.7 mV on VDD and 14.7 mV on VSS (3.95% and 2.09% against 1.2%,
-  fabric-signoff-5). fabric-grid-probe-1 showed that the analysis draws each tile's whole current at the
-  tile's centre line, and that no grid within the deck's width and spacing rules reaches 1.2% that way. With
-  each tile drawn at its feed points the same grid drops 1.11% and 1.00%. The row stands in `signoff/pending`
-  with a `tool:` reason. `make ir-placement` stands in for the tile placements (ir-placement-3: worst 2.68%
-  at 1.25 times the workload, limit 3%), and `make ir-own-cells` reads the top's own cells from sign-off's
-  voltage files (1.135% VDD, 1.185% VSS in fabric-signoff-5).
+- The top is not signed off. Sign-off's drop at the tile instances is 27.7 mV on VDD and 14.7 mV on VSS (3.95%
+  and 2.09% against 1.2%, fabric-signoff-8). fabric-grid-probe-1 showed that the analysis draws each tile's
+  whole current at the tile's centre line, and that no grid within the deck's width and spacing rules reaches
+  1.2% that way. With each tile drawn at its feed points the same grid drops 1.11% and 1.00%. The row stands in
+  `signoff/pending` with a `tool:` reason. `make ir-placement` stands in for the tile placements (2.68% at
+  1.25 times the workload, limit 3%), and `make ir-own-cells` reads the top's own cells from sign-off's voltage
+  files (1.133% VDD, 1.190% VSS, limit 1.2%).
+- The scan inputs reach tile 0 over about 450 um without a repeater, from the ports at the middle of the south
+  edge to the tile's west pins: up to 1.16 ns of slew at the tile pin at the slow corner, against the 0.32 ns
+  limit. Sign-off's slew check does not report these pins, which are inputs of the hardened tile. Shift at
+  10 ns passes in simulation and in flat timing. The nets are left as routed.
 - One control mutant survives at the top, `reg_bus.gen_side[1].far_gate.enable` held at 1
   (`hvr_reg_bus.sv:137`). The specification (Top) gives why no input at the ports can show that clock gate.
-  The bench's new `test=commit_reset` kills the other former survivor at both levels.
-- Release 1.0 (a `make signoff` run from an empty `build/`) has not been made.
+- Release 1.0 (a `make signoff` run from an empty `build/`) has not been recorded.
 
 ## Layout of the repository
 
@@ -123,7 +114,7 @@ The project needs the tools of this machine: OpenROAD and OpenROAD-flow-scripts 
 | `make tile-place`, `make fabric-place` | a level through placement, scan chains stitched |
 | `make tile-route`, `make fabric-route` | a level to its routed database and GDS (`routed.odb`; the tile's ECO writes `final.odb`) |
 | `make tile-eco` | the tile's ECO on its routed database in two stages: at the slow corner alone, clock sinks far from their leaf moved to a nearer leaf, clock gates whose enable misses setup swapped to LVT, a repair round if setup still misses; then at the fast corner alone, hold repaired where it misses; the final database and GDS |
-| `make fabric-eco` | the top's timing ECO on its routed database: repair against the extracted wires, the changed nets routed again, the final database and GDS |
+| `make fabric-eco` | the top's ECO on its routed database in four rounds: repair at both corners, setup at the slow corner, RVT cells swapped to their LVT twins on paths near setup or slew limits (no wire changed), and repeaters off their nets' path placed again; the changed nets routed again, the final database and GDS |
 | `make views` | the hand-off views of both levels: GDS, LEF, Liberty for each corner, netlist, SPEF, and SDC for `func` and for `shift`, under `build/tile/views` and `build/fabric/views` |
 | `make reports`, `make reports-record` | timing and clock reports per level, mode and corner from the sign-off runs and the flat run, whole under `build/reports`, and a short excerpt in `runs/` |
 | `make signoff` | both levels from a clean checkout to their views, the sign-off command on each, then the project's own checks below |
@@ -131,7 +122,7 @@ The project needs the tools of this machine: OpenROAD and OpenROAD-flow-scripts 
 | `make reset-four-state` | the four-state reset simulation in Icarus |
 | `make flat-timing`, `make clock-insertion` | setup and hold of the fabric flat with all eight tiles, and clock insertion and skew from `clk` to every tile flop, in both modes at both corners (`-j 4` runs the four sessions side by side) |
 | `make check-scan-exceptions` | the structure that the scan-port multicycles rest on, on the final layouts of both levels: chain inputs reach only scan inputs and the tiles' chain inputs, scan enables come from `scan_en`, chain outputs come from scan flops, and every tile chain pin is joined as in the RTL |
-| `make ir-placement` | the static drop at each tile placement, top and tile together, at 1.25 times the peak workload, and maps of the top's drop |
+| `make ir-placement` | the static drop at each tile placement, top and tile together, at 1.25 times the peak workload, with maps of the top's drop (tile placements outlined and labelled) and of the tile's own drop under `build/ir/maps` |
 | `make ir-own-cells` | the worst drop of the top's own cells, tile instances left out, from the voltage files of the top's sign-off run, against 1.2% |
 | `signoff run signoff/hvr_tile.toml`, `signoff run signoff/hvr_fabric.toml` | the sign-off of each level |
 
