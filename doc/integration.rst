@@ -153,7 +153,7 @@ clock its own key and result registers with the same insertion from the chip's c
 ``clk`` pin, since the two exchange key and result in every cycle. Sign-off of the top times the tiles by
 their Liberty view and counts only its own registers. The flat run times every flop of the eight tiles.
 
-.. list-table:: Clock insertion of the present top, ``func`` and ``shift`` alike
+.. list-table:: Clock insertion of the final top, ``func`` and ``shift`` alike
    :header-rows: 1
 
    * - Figure
@@ -161,35 +161,35 @@ their Liberty view and counts only its own registers. The flat run times every f
      - Fast corner
      - Run
    * - Mean arrival at the top's own registers in ``func``, reference of the port budgets in sign-off
-     - 506.6 ps
+     - 462.2 ps
      - not reported
-     - fabric-signoff-5
+     - fabric-signoff-8
    * - Insertion to the flops of the eight tiles
-     - 522.4 to 622.1 ps
-     - 325.1 to 405.3 ps
-     - flat-1
+     - 486.5 to 560.1 ps
+     - 297.0 to 354.5 ps
+     - flat-3
    * - Skew over the flops of the eight tiles
-     - 99.7 ps
-     - 80.2 ps
-     - flat-1
+     - 73.6 ps
+     - 57.5 ps
+     - flat-3
    * - Insertion to the top's own flops on ``clk``
-     - 463.2 to 626.2 ps
-     - 291.8 to 404.8 ps
-     - flat-1
-   * - Spread within one tile (tiles 0, 3 and 6)
-     - 43.3 to 43.4 ps
+     - 434.3 to 546.3 ps
+     - 269.0 to 342.6 ps
+     - flat-3
+   * - Spread within one tile
+     - 43.3 ps in each tile
      - not reported
-     - flat-1
+     - flat-3
    * - Mean arrival inside the tile, from its own ``clk`` pin
      - 239.4 ps
      - not reported
      - tile-signoff-9
    * - ``hclk`` to its 100 flops
-     - 157.7 to 171.8 ps
-     - 92.3 to 103.3 ps
-     - reports-fabric-signoff-5
+     - 168.8 to 176.4 ps
+     - 96.1 to 103.3 ps
+     - reports-fabric-signoff-8
 
-.. list-table:: Arrival of the trunk at each tile's clock pin, ps (reports-fabric-signoff-5)
+.. list-table:: Arrival of the trunk at each tile's clock pin, ps (reports-fabric-signoff-8)
    :header-rows: 1
 
    * - Corner
@@ -201,40 +201,45 @@ their Liberty view and counts only its own registers. The flat run times every f
      - Tile 5
      - Tile 6
      - Tile 7
+     - Spread
    * - Slow
-     - 329.9
-     - 332.0
-     - 334.1
-     - 334.5
-     - 288.1
-     - 290.2
-     - 280.3
-     - 281.4
+     - 269.8
+     - 273.4
+     - 275.4
+     - 274.7
+     - 246.5
+     - 249.8
+     - 249.1
+     - 251.4
+     - 28.9
    * - Typical
-     - 266.6
-     - 268.7
-     - 270.6
-     - 271.0
-     - 226.9
-     - 229.1
-     - 219.4
-     - 220.5
+     - 212.5
+     - 216.1
+     - 216.8
+     - 216.0
+     - 190.0
+     - 193.4
+     - 192.9
+     - 195.2
+     - 26.8
    * - Fast
-     - 229.7
-     - 231.8
-     - 233.6
-     - 233.9
-     - 191.6
-     - 193.9
-     - 185.2
-     - 186.4
+     - 179.9
+     - 183.5
+     - 183.2
+     - 182.4
+     - 158.3
+     - 161.7
+     - 161.3
+     - 163.6
+     - 25.1
 
-In flat-1 tiles 0 to 3 are clocked about 50 ps after tiles 4 to 7, because the router laid the west half of
-the trunk on M4 (design review, finding L6). The largest insertion, 622.1 ps in tile 3, is over the 595 ps
-limit. The trunk and the tree's inner nets are now routed on M6 and M7 only. On the rebuilt top's routed
-database, before its ECO (flat-2), the tile flops see 492.3 to 560.9 ps at the slow corner with 68.5 ps of
-skew, and 301.6 to 354.9 ps with 53.4 ps at the fast corner, and tiles 0 to 3 come about 20 ps after tiles
-4 to 7.
+On the previous build (flat-1) tiles 0 to 3 were clocked about 50 ps after tiles 4 to 7, because the router
+laid the west half of the trunk on M4 (design review, finding L6), and the largest insertion, 622.1 ps in
+tile 3, was over the 595 ps limit. The trunk and the tree's inner nets now route on M6 and M7 only. The
+quarter nets, which reach the tile clock pins, keep the signal layers, and ``clock_trunk_quarter_0`` still
+lies partly on M4 (fabric-route-4). On the final top the trunk therefore reaches tiles 0 to 3 about 25 ps
+after tiles 4 to 7 (flat-3), and the arrivals at the tile pins spread over 28.9 ps at the slow corner, within
+the 30 ps that the specification allows between tile pins.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -341,17 +346,17 @@ pads.
      - specification (Power plan)
    * - Bumps
      - 24 a net, on a same-net pitch of 70.7 um
-     - ir-placement-2, specification (Power plan)
+     - specification (Power plan)
    * - Landing
      - each bump on the M9 straps of its own net within a 16 um square. ``signoff/hvr_fabric_sources.toml``
        lists the landing points, which are the sources of the IR analysis
      - specification (Power plan)
    * - Power at the peak workload, typical corner
-     - 258.5 mW for the block, of which 31.3 mW for each tile
-     - fabric-signoff-5, tile-signoff-9
+     - 258.4 mW for the block, of which 250.7 mW in the eight tiles and 31.3 mW in each tile
+     - fabric-signoff-8, tile-signoff-9
    * - Current per rail at the peak workload
-     - 369 mA at 0.70 V, and 462 mA at 1.25 times the workload
-     - from the power of fabric-signoff-5
+     - 369 mA at 0.70 V, and 461 mA at 1.25 times the workload
+     - from the power of fabric-signoff-8
 
 The limit is a static drop of 3% on each rail (21 mV) at 1.25 times the peak workload's power, at every tile
 placement. Sign-off measures at the workload's own power, where the limit is 3% / 1.25 = 2.4%, and the top
@@ -376,16 +381,30 @@ so the drop in the package and the bumps is not part of these figures.
      - fabric-grid-probe-1
    * - Top in sign-off, each tile's current drawn at its centre line
      - 1.2%
-     - 3.95% VDD, 2.09% VSS, open on a 'tool:' row (README, Status)
-     - fabric-signoff-5
+     - 3.95% VDD (27.7 mV at ``gen_tile[0].tile``), 2.09% VSS (14.7 mV at ``gen_tile[7].tile``), open on a
+       'tool:' row (Open items)
+     - fabric-signoff-8
+   * - Top's own cells in sign-off's voltage files, tile instances left out, at the workload
+     - 1.2%
+     - 1.133% VDD (7.93 mV), 1.190% VSS (8.33 mV), by ``make ir-own-cells``
+     - fabric-signoff-8
    * - Top and tile together at each placement, 1.25 times the workload
      - 3%
      - 2.49% to 2.68%, worst tile 0 on VSS (18.73 mV)
-     - ir-placement-3
+     - ir-placement-4
    * - Top's own cells, 1.25 times the workload
      - 3%
-     - 1.36% VDD, 1.32% VSS
-     - ir-placement-3
+     - 1.35% VDD, 1.31% VSS
+     - ir-placement-4
+
+``make ir-placement`` gives the drop at each placement on the final databases of both levels, and draws maps
+of both rails at 1.25 times the peak workload into ``build/ir/maps``. ``make ir-placement-maps`` lists the
+four maps and runs the analysis first where its inputs have changed. The maps of the top show its drop on the
+M7 straps that feed the tiles, over the whole die, with each tile placement outlined and labelled with the
+top's worst drop at its feed points. The maps of the tile show its own drop on its M1 rails, which is the
+same in every placement. The maps of ir-placement-4 are kept with its record as
+``runs/ir-placement-4-fabric-VDD.png``, ``runs/ir-placement-4-fabric-VSS.png``,
+``runs/ir-placement-4-tile-VDD.png`` and ``runs/ir-placement-4-tile-VSS.png``.
 
 Scan
 ----
@@ -406,8 +425,9 @@ Scan
    * - Ports
      - ``scan_in[16:0]``, ``scan_out[16:0]`` and ``scan_en`` on the south edge, as under Placement and pins
    * - Lengths
-     - 439 or 440 flops a chain in each tile (fabric-scan-1). 100 to 4,206 flops a fabric chain, 67,283 scan
-       flops in all, each chain shifted through by ``make scan-shift-fabric`` (fabric-signoff-5)
+     - 439 or 440 flops a chain in each tile, each chain shifted through by ``make scan-shift``. 100 to 4,205
+       flops a fabric chain, 67,283 scan flops in all, each chain shifted through by
+       ``make scan-shift-fabric`` (fabric-signoff-8)
    * - Shift
      - 10 ns on both ``clk`` and ``hclk``, about 42 us for the longest chain (specification, Scan)
    * - ``scan_en``
@@ -421,9 +441,10 @@ Scan
        ``clk`` periods, the tester's 10 ns. They are timed in ``shift`` against the 3,000 ps budget
 
 The strip's core-domain flops are stitched at the tails of chains 0 to 15, after tile 7, so that every tile
-chain pin is joined as in the RTL and the netlist's chain pins between tiles match the RTL. The lengths
-above were traced on the earlier stitching, which put a segment of strip flops between each pair of tiles.
-The longest chain stays at about 4,200 flops (specification, Scan).
+chain pin is joined as in the RTL and the netlist's chain pins between tiles match the RTL (design review,
+finding L5). Each of these chains takes 684 to 687 strip flops (fabric-route-4). On the final top,
+``make check-scan-exceptions`` finds the 128 tile chain inputs joined as in the RTL, 16 from the ``scan_in``
+ports and 112 from the previous tile (fabric-signoff-8).
 
 Registers
 ---------
@@ -496,19 +517,28 @@ fixed. In ``shift`` the reference is chosen with every flop clocked. With the ki
 the timer passes no rising edge through a clock gate whose test enable is held at 1 (design review, finding
 R10), so the header of the ``shift`` view advises holding 1 on the flops' scan enables rather than on
 ``scan_en``. The block's Liberty covers ``func`` only, and ``shift`` is timed on the netlist and SPEF with the
-``shift`` view. No run recorded under ``runs/`` has written the per-mode SDC views yet.
+``shift`` view. The per-mode views of the final databases of tile-signoff-9 and fabric-signoff-8 were written
+by ``make tile-views-sdc fabric-views-sdc`` at commit 3a71fd7.
 
 The tile's Liberty and flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tile's view gives each setup and hold arc as a single value, taken at an ideal clock edge on the tile's
 clock pin, so it leaves out the slew of the top's trunk at that pin. Sign-off of the top times the tiles by
-this view, and its slack leaves out the paths inside the tiles. Timed flat with the tiles' netlists and
-SPEF, hold from ``hv_in_valid`` into tile 0's ``header_valid`` register at the fast corner read -4.5 ps
-(flat-1), where sign-off of the top read +2.0 ps with the view (fabric-signoff-5). The flat figure is 6.5 ps
-worse. The flow's constraints now hold ``hv_in_*`` and ``result_*`` 10 ps beyond their budget, so that the
-top's repairs leave that margin (design review, finding L7). The block's own Liberty is written in the same
-way at its ``clk`` and ``hclk`` pins.
+this view, and its slack leaves out the paths inside the tiles. On the previous build, timed flat with the
+tiles' netlists and SPEF, hold from ``hv_in_valid`` into tile 0's ``header_valid`` register at the fast
+corner read -4.5 ps (flat-1), where sign-off of the top had read +2.0 ps with the view. The view was thus
+6.5 ps optimistic on that port path (design review, finding L7). The flow's constraints now hold ``hv_in_*``
+and ``result_*`` 10 ps beyond their budget, so that the top's repairs leave that margin.
+
+On the final databases flat timing finds no negative slack in either mode at either corner, inside the tiles
+included (flat-3). The worst setup path, from ``reg_bus.middle_data[10]`` to a blocked-write counter, lies in
+the top and reads +12.4 ps flat against +13.3 ps in sign-off of the top (fabric-signoff-8). The worst hold,
++1.3 ps at the fast corner, lies inside tile 1 (``hv_out_data[486]`` to ``write_bytes[56]``). The tile's
+own sign-off reads its worst hold at +0.1 ps, on a port path (tile-signoff-9). flat-3 gives no separate
+figure for the port paths into the tiles, so the 6.5 ps of flat-1 is the only measure on record of how far
+the view lies from flat timing there. The block's own Liberty is written in the same way at its ``clk`` and
+``hclk`` pins.
 
 Timing and clock reports
 ------------------------
@@ -592,19 +622,31 @@ under ``build/reports``.
      - the figures of all parts together
 
 The reports judge nothing against a limit, and the target fails, naming each one, when an input is missing
-or unread. ``make reports-record`` adds a run record of them under ``runs/``, as in reports-fabric-signoff-5.
+or unread. ``make reports-record`` adds a run record of them under ``runs/``, as in reports-fabric-signoff-8.
 
 Open items
 ----------
 
 The README (Status) gives the state of sign-off and every open item. For integration these matter most.
 
-- The top is not signed off. fabric-signoff-5 ends SIGNOFF OPEN, open on equiv, rtl and ir with a 'tool:'
-  reason.
-- In flat-1 the insertion to a tile flop is 622.1 ps against 595 ps, and hold misses by 4.5 ps at the fast
-  corner on ``hv_in_valid``. The top is rebuilt with the trunk on M6 and M7, the restitched chains and the
-  flow's hold margin on the header and result inputs (fabric-route-4). Its routed database passes clock
-  insertion and sign-off's equiv and rtl; its ECO, final sign-off and flat timing after the ECO are still to
-  run, and the figures of this page that name fabric-signoff-5 or reports-fabric-signoff-5 will change.
-- The trunk's arrival at the tile pins spreads over 54.2 ps at the slow corner on the previous build
-  (reports-fabric-signoff-5) and about 20 ps on the rebuilt one (flat-2), against the plan's 30 ps.
+- The top is not signed off. Its sign-off on the final database, fabric-signoff-8, ends SIGNOFF OPEN with 28
+  checks passed and one open row, the static IR drop, which stands in ``signoff/pending`` with a 'tool:'
+  reason. Sign-off's analysis draws each tile's whole current at the tile's centre line, where the
+  specification feeds the tile at the crossings of the top's M7 straps with its M6 straps (Supply). The
+  checks that stand in for that row pass on the same databases. The drop at every tile placement is at most
+  2.68% against 3% (ir-placement-4), and the top's own cells read 1.133% on VDD and 1.190% on VSS against
+  1.2% (``make ir-own-cells``, fabric-signoff-8). Flat timing and clock insertion pass (flat-3). The tile is
+  signed off (tile-signoff-9, SIGNOFF PASS).
+- The scan inputs reach tile 0 without a repeater. Each ``scan_in[k]`` enters at the middle of the south
+  edge, and its input buffer drives tile 0's west pins over about 450 um. The slew at the tile pin reaches
+  1.16 ns at the slow corner (``gen_tile[0].tile/scan_in[10]``, fabric-route-4), against the specification's
+  limit of 0.32 ns. Sign-off's slew check does not report these pins, because they are inputs of the
+  hardened tile, whose Liberty view sets no ``max_transition``. Shift runs at 10 ns, and the nets are left as
+  routed.
+- Hold margins at the fast corner are thin. The tile has +0.1 ps on a port path (``cfg_context[0]`` to
+  ``tables.key_applied[5]``, tile-signoff-9), the top has +3.1 ps on a staging word's copy between contexts
+  (fabric-signoff-8), and flat timing has +1.3 ps inside tile 1 (flat-3). Setup at the slow corner has
+  +6.1 ps in the tile and +13.3 ps at the top.
+- The trunk's arrival at the tile clock pins spreads over 28.9 ps at the slow corner, against the 30 ps that
+  the specification allows between tile pins (reports-fabric-signoff-8). Each stage's clock must match the
+  insertion of its own tile, as described under Insertion at the key and result ports.
