@@ -1,12 +1,11 @@
 Timing and clock reports for the hand-off (fabric-signoff-8)
 ============================================================
 
-``make reports`` ran at commit bd124f0, with uncommitted changes in the work tree. It collected the timing
-reports of the sign-off runs tile-signoff-9 (``build/so_tile9``, SIGNOFF PASS) and fabric-signoff-8
-(``build/so_fab8``, SIGNOFF OPEN), both of signoff 1.6d, and the reports of the flat run flat-3
-(``build/flat``). Sign-off read ``build/tile/final.odb`` (sha256 76fb003b40efc74f) and
-``build/fabric/final.odb`` (sha256 da44311dbd5d3fb7). Both are unchanged since, and the views that the flat
-run and the clock sessions read are newer than them.
+``make reports`` ran at commit bda3267. It collected the timing reports of the sign-off runs tile-signoff-9
+(``build/so_tile9``, SIGNOFF PASS) and fabric-signoff-8 (``build/so_fab8``, SIGNOFF OPEN), both of signoff
+1.6d, and the reports of the flat run flat-3 (``build/flat``). Sign-off read ``build/tile/final.odb`` (sha256
+76fb003b40efc74f) and ``build/fabric/final.odb`` (sha256 da44311dbd5d3fb7). Both are unchanged since, and the
+views that the flat run and the clock sessions read are newer than them.
 
 Sign-off gives no figure for the trunk's arrival at the tile clock pins or for the spread of the ``hclk``
 tree, so both were timed in sta on the top's netlist and SPEF (``build/fabric/views/hvr_fabric.v``) with the
