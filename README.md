@@ -84,7 +84,15 @@ Open:
   10 ns passes in simulation and in flat timing. The nets are left as routed.
 - One control mutant survives at the top, `reg_bus.gen_side[1].far_gate.enable` held at 1
   (`hvr_reg_bus.sv:137`). The specification (Top) gives why no input at the ports can show that clock gate.
-- Release 1.0 (a `make signoff` run from an empty `build/`) has not been recorded.
+- Release 1.0 has not been recorded (see Release).
+
+## Release
+
+Release 1.0 is a `make signoff` run on a clean checkout with an empty `build/`. It was started at commit 765b237,
+stopped once when the top's first ECO round began, and run again in the same folder at commit 5f55780, which
+adds the ECO's third and fourth rounds; the stages before the ECO were taken over unchanged, and their
+databases are identical to those of fabric-signoff-8. The run had not finished when this section was written,
+so the release is not yet recorded or tagged. The figures above come from the runs that they name.
 
 ## Layout of the repository
 
