@@ -509,3 +509,15 @@ the fast corner, both in ps. Records of single runs are the other pages in this 
      - 0
      - not judged
      - not measured
+   * - release-1.0
+     - 765b237, 5f55780
+     - tile and fabric
+     - ``make signoff`` from an empty build folder, run again at 5f55780 from the top's ECO: tile SIGNOFF PASS,
+       top SIGNOFF OPEN (ir, tool:), every own check PASS; databases identical to tile-signoff-9 and
+       fabric-signoff-8
+     - +13.3
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 7,105 (cells)

@@ -84,15 +84,21 @@ Open:
   10 ns passes in simulation and in flat timing. The nets are left as routed.
 - One control mutant survives at the top, `reg_bus.gen_side[1].far_gate.enable` held at 1
   (`hvr_reg_bus.sv:137`). The specification (Top) gives why no input at the ports can show that clock gate.
-- Release 1.0 has not been recorded (see Release).
 
 ## Release
 
-Release 1.0 is a `make signoff` run on a clean checkout with an empty `build/`. It was started at commit 765b237,
-stopped once when the top's first ECO round began, and run again in the same folder at commit 5f55780, which
-adds the ECO's third and fourth rounds; the stages before the ECO were taken over unchanged, and their
-databases are identical to those of fabric-signoff-8. The run had not finished when this section was written,
-so the release is not yet recorded or tagged. The figures above come from the runs that they name.
+Release 1.0 is commit 5f55780, tagged `v1.0`. A `make signoff` run on a clean checkout with an empty `build/`
+rebuilt both levels from synthesis to GDS, wrote the views, ran the sign-off command on each level and every
+one of the project's own checks (release-1.0). It started at commit 765b237 and was started again at 5f55780
+when the top's ECO began, which added the ECO's third and fourth rounds; no earlier stage changed. Its
+databases and sign-off figures equal those of tile-signoff-9 and fabric-signoff-8, which the table above
+gives.
+
+- Tile: SIGNOFF PASS, signed off.
+- Top: SIGNOFF OPEN, not signed off. The only open row is the static IR drop at the tile instances, whose
+  `tool:` reason and stand-in checks are given under Status. Flat timing, clock insertion, the drop at each
+  tile placement and the top's own cells' drop pass.
+- Also open: the unbuffered scan inputs to tile 0, and the surviving control mutant (Status).
 
 ## Layout of the repository
 
