@@ -697,6 +697,25 @@ configuration pins.
 
 The 536 pins of a tile's west edge share 88.7 um, which is 0.165 um or 3.4 M4 tracks each.
 
+The core chains' pins move at the next floorplan of the top. Today ``scan_in[15:0]`` stand at the middle of
+the south edge (x = 360 to 373 um), with ``scan_out[15:0]`` at the east end of the south group, so each chain
+input crosses half the die to tile 0: about 450 um of wire from its input buffer to tile 0's west pin, which
+gave up to 1.16 ns of slew there (fabric-route-4) and takes a chain of repeaters a net in release 1.0.1
+(Limits at the tile's pins). At the next floorplan ``scan_in[15:0]`` go to the west end of the south edge,
+beneath tile 0, and ``scan_out[15:0]`` to the east end, beneath tile 7. The wire decides it, not the timing.
+From beneath tile 0 a chain input reaches tile 0's west pins over at most about 130 um (the 92 um of the
+tile's west edge above the strip, and the run from the pin to the west margin), which one port buffer
+drives within the tile's slew limit, where today the path needs repeaters along 400 um of the strip's
+upper rows. In ``shift`` the input keeps its budget of 3,000 ps of the 10 ns period, and the top's worst
+``shift`` setup slack is +6,339.6 ps (fabric-signoff-8), so setup does not decide the place. The shorter
+wire shortens the hold path from the port as well, which the next floorplan's sign-off and flat timing
+check at the fast corner. Each strip segment of a core chain starts at tile 7's east edge, runs west and
+turns back east to end at its port (Scan), so with the port beneath tile 7 it ends near where it starts.
+
+Chain 16 runs on ``hclk`` through the fabric-domain flops at the middle of the strip, and its pins stay
+beside those flops: at the ends of the die its input would cross 400 um of strip, where in ``func`` its first
+flop has about 235 ps to spare. The integration notes list the pin change as coming.
+
 The tiles route on M1 to M6 (review finding R7). The top routes signals up to M7, and M8 and M9 carry power
 only.
 
@@ -870,6 +889,82 @@ output, against the tester, and its functional ports keep their ``func`` budgets
 P = 10 ns gives I + O >= 9,975 + T + D = 10,010 ps for the scan ports of the tiles, so the tile takes
 5,050 ps on every port in ``shift``. This also covers 3,000 + A at tile 0 and tile 7, and the top's
 ``scan_en`` tree. The budget leaves each tile 4,925 ps, against a path of one register and a buffer.
+
+Limits at the tile's pins
+-------------------------
+
+Release 1.0.1 holds every pin of the tile to a limit: a slew limit at each data input and a load limit at
+each output, written into the tile's Liberty views (``max_transition`` and ``max_capacitance``), so that the
+top's repair and sign-off's electrical check hold every net into or out of a tile to them. The tile's
+``clk`` pin gets no slew limit; the trunk at the tile clock pins is judged by the clock figures of the
+Clock plan and by flat timing.
+
+The kit's cells take at most 320 ps of input slew, and that figure alone would be wrong at a tile pin for
+two reasons. The tile's Liberty view gives each input's setup and hold as single figures, written with an
+ideal edge at the pin (the views are written without the constraints' driving cells), so the time that a
+slower edge costs inside the tile is seen by the tile's own timing only. And the tile was closed with a
+BUFx4 at every data input (about 21 ps of slew at the slow corner) and 2 to 4 fF on every output, so its
+port paths have only the margins that sign-off gave them at those drivers and loads, down to 6.1 ps on
+``rst_n`` and 0.1 ps of hold on ``cfg_*`` (tile-signoff-9).
+
+Each figure is therefore derived on the released tile itself. ``make eco-tile-retime`` times the tile's
+final netlist on its extracted wires again, one mode and one corner a session, with every data input driven
+by a given slew (no driving cell) and every output loaded with a given load, over a sweep of each (25 to
+320 ps, 5 to 80 fF). A group's limit is the largest swept figure at which the paths from that group (or to
+it) keep non-negative setup and hold in ``func`` and ``shift`` at the slow and fast corners, and no kit cell
+inside the tile exceeds its own slew or load limit. At 320 ps the cells behind every input exceed the
+kit's 320 ps once the tile's own wire is added, so no input limit exceeds 300 ps. At 80 fF every output's
+driver exceeds the kit's slew limit. For an output, the slew that it drives at its limit must also stay
+within the limit of the pins it reaches: ``hv_out_*`` and ``scan_out*`` reach the next tile's ``hv_in_*``
+and ``scan_in*`` (300 ps), and ``key_*`` and ``blk_*`` reach kit cells of the top (320 ps).
+
+.. list-table:: Limits at the tile's pins (tile-retime-1)
+   :header-rows: 1
+
+   * - Pins
+     - Limit
+     - Worst slack of the group's paths at the limit, setup / hold
+     - First miss in the sweep
+   * - ``rst_n``
+     - 75 ps
+     - +0.9 / +18.3 ps
+     - setup -1.7 ps at 100 ps (func, slow)
+   * - ``cfg_*``
+     - 200 ps
+     - +0.0 / +7.6 ps
+     - setup -5.2 ps at 250 ps (func, slow)
+   * - ``hv_in_*``
+     - 300 ps
+     - +10.3 / +38.5 ps
+     - kit cells behind the pins over 320 ps at 320 ps
+   * - ``scan_in*``
+     - 300 ps
+     - +46.5 / +42.9 ps
+     - as ``hv_in_*``
+   * - ``result_*``
+     - 300 ps
+     - +216.0 / +43.0 ps
+     - as ``hv_in_*``
+   * - ``scan_en``
+     - 300 ps
+     - +4,161.0 / +217.5 ps (``shift``)
+     - as ``hv_in_*``
+   * - every output
+     - 40 fF
+     - ``blk_*`` +7.8 / +89.6 ps, ``hv_out_*`` +113.2 / +74.9 ps; at most 203.5 ps of slew at the pin
+     - ``blk_*`` setup -126.7 ps and ``hv_out_*`` -21.3 ps at 80 fF, and every output driver over the
+       kit's slew limit
+
+With all limits applied together the tile keeps setup +0.0 ps and hold +14.7 ps at the slow corner and
++132.2 / +1.3 ps at the fast corner in ``func``, and +4,161.0 / +14.7 and +4,481.0 / +1.3 ps in ``shift``.
+The figures of ``rst_n`` and ``cfg_*`` are tight because those paths were closed tight. Their nets come from
+the strip's reset pipeline and configuration registers directly under each tile, over about 90 um. The
+sweep also shows that ``cfg_*`` holds only by the delay of the driver in front of it: with an ideal 25 ps
+edge and no driver the hold of its paths is -1.6 ps at the fast corner. A real driver adds that delay, and
+flat timing, which times the top's real drivers into the tile's netlist, is the check of it.
+
+The limits are the specification's; ``mk/eco.mk`` writes them into the views, and ``make tile-pins`` checks
+every tile pin of the top against the figures that it reads from those views, with ``scan_en`` free.
 
 Power plan
 ----------

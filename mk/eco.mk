@@ -1,0 +1,245 @@
+# Release 1.0.1: an ECO on release 1.0's databases that holds the tile's pins to the specification's slew
+# and load limits at the top and puts repeaters on the nets that break them. Release 1.0's RTL, constraints,
+# views and scripts are left as they are, so that make still rebuilds its databases byte for byte; every
+# file of the ECO lies under eco/, and its results under build/fabric_eco.
+FLOW_HOME ?= /opt/orfs/flow
+ECO_WORK := $(abspath $(BUILD))/fabric_eco
+ECO_STAMPS := $(ECO_WORK)/stamps
+ECO_RESULTS := $(ECO_WORK)/results/asap7/hvr_fabric/base
+ECO_LOGS := $(ECO_WORK)/logs/asap7/hvr_fabric/base
+ECO_REPORTS := $(ECO_WORK)/project
+
+# the released databases that the ECO starts from
+ECO_START_ODB := $(abspath $(BUILD))/fabric/final.odb
+ECO_TILE_GDS := $(abspath $(BUILD))/tile/final.gds
+
+# The specification's limits at the tile's pins (Limits at the tile's pins), as PATTERN=FIGURE words, the
+# first matching pattern for each pin: the slew at each data input in ps, and the load at each output in fF.
+# The tile's clk pin gets no slew limit. eco-tile-retime derives them and shows the tile meeting them.
+TILE_PIN_SLEW_LIMITS := rst_n=75 cfg_*=200 hv_in_*=300 scan_in*=300 result_*=300 scan_en=300
+TILE_PIN_LOAD_LIMITS := *=40
+
+# the tile's views with those limits, in a folder of their own: the top's released stages hash
+# build/tile/views, which stays as release 1.0 wrote it
+ECO_TILE_VIEWS := $(ECO_WORK)/tile_views
+ECO_TILE_SOURCE := $(abspath $(BUILD))/tile/views
+ECO_CORNERS := slow typical fast
+ECO_TILE_LIBS := $(foreach corner,$(ECO_CORNERS),$(ECO_TILE_VIEWS)/hvr_tile_$(corner).lib)
+ECO_LIMIT_ARGS := $(foreach word,$(TILE_PIN_SLEW_LIMITS),--max-transition '$(word)') \
+  $(foreach word,$(TILE_PIN_LOAD_LIMITS),--max-capacitance '$(word)')
+
+# the ECO's repeaters: at most this far apart along a net's path, sized from the list so that the slew at
+# each one's load stays within this figure (ps, under every pin's limit) on wires estimated from placement
+ECO_SEGMENT_UM := 100
+ECO_SLEW_TARGET_PS := 100
+ECO_BUFFERS := BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
+
+# fixed thread counts, as the top's flow has them, so that runs repeat exactly
+ECO_SETTINGS := threads=$(FABRIC_DRT_THREADS) slews=$(TILE_PIN_SLEW_LIMITS) loads=$(TILE_PIN_LOAD_LIMITS) \
+  segment=$(ECO_SEGMENT_UM) target=$(ECO_SLEW_TARGET_PS) buffers=$(ECO_BUFFERS) \
+  dont_use=$(FABRIC_DONT_USE)
+
+define eco_hash
+	@mkdir -p $(dir $@)
+	@for file in $(1); do test -f $$file || { echo "$@: missing input $$file"; exit 1; }; done
+	@{ sha256sum $(1) | cut -d ' ' -f 1; echo '$(ECO_SETTINGS)'; } | sha256sum >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/$(FABRIC_BACK_END) \
+  WORK_HOME=$(ECO_WORK) \
+  FABRIC_OUTLINE_FILE=$(FABRIC_OUTLINE) \
+  FABRIC_ABSTRACT=$(ECO_TILE_VIEWS) \
+  NUM_CORES=$(FABRIC_DRT_THREADS) \
+  DONT_USE_CELLS='$(FABRIC_DONT_USE)'
+
+.PHONY: eco-tile-views eco-tile-retime eco eco-views eco-signoff eco-own-checks eco-tile-pins-before \
+  eco-electrical-fails check-release-hashes check-release-hashes-fails release-hashes-record handoff-views \
+  handoff-record FORCE
+
+# limited views: the Liberty of each corner with the limits, the LEF as it is
+$(ECO_STAMPS)/tile_views.hash: FORCE
+	$(call eco_hash,$(addprefix $(ECO_TILE_SOURCE)/,hvr_tile.lef $(foreach corner,$(ECO_CORNERS),hvr_tile_$(corner).lib)) \
+	  eco/limit_liberty.py)
+
+$(ECO_TILE_VIEWS)/hvr_tile.lef: $(ECO_STAMPS)/tile_views.hash
+	mkdir -p $(ECO_TILE_VIEWS)
+	for corner in $(ECO_CORNERS); do \
+	  python3 eco/limit_liberty.py $(ECO_TILE_SOURCE)/hvr_tile_$$corner.lib $(ECO_TILE_VIEWS)/hvr_tile_$$corner.lib \
+	    --label "release 1.0's view hvr_tile_$$corner.lib" $(ECO_LIMIT_ARGS) || exit 1; \
+	done
+	cp $(ECO_TILE_SOURCE)/hvr_tile.lef $@
+
+eco-tile-views: $(ECO_TILE_VIEWS)/hvr_tile.lef
+
+# The released tile timed again, one mode and corner a session: with its closing drivers and loads (the
+# reference), at each point of a sweep of the slew at every data input and of the load at every output (the
+# derivation of the limits, eco/derive_limits.py), and at the limits themselves, which must pass.
+ECO_RETIME_WORK := $(ECO_WORK)/tile_retime
+ECO_RETIME_SESSIONS := func_slow func_fast shift_slow shift_fast
+ECO_SWEEP_SLEWS_PS := 25 50 75 100 150 200 250 300 320
+ECO_SWEEP_LOADS_FF := 5 10 20 40 80
+ECO_RETIME_CASES := closing limits $(addprefix slew,$(ECO_SWEEP_SLEWS_PS)) $(addprefix load,$(ECO_SWEEP_LOADS_FF))
+ECO_RETIME_SLEWS_closing :=
+ECO_RETIME_LOADS_closing :=
+ECO_RETIME_SLEWS_limits := $(TILE_PIN_SLEW_LIMITS)
+ECO_RETIME_LOADS_limits := $(TILE_PIN_LOAD_LIMITS)
+$(foreach figure,$(ECO_SWEEP_SLEWS_PS),$(eval ECO_RETIME_SLEWS_slew$(figure) := *=$(figure)))
+$(foreach figure,$(ECO_SWEEP_LOADS_FF),$(eval ECO_RETIME_LOADS_load$(figure) := *=$(figure)))
+
+ECO_RETIME = SIGNOFF_MODE=$(1) RETIME_CORNER=$(2) RETIME_REPORT=$(3) RETIME_SLEWS='$(4)' RETIME_LOADS='$(5)' \
+  RETIME_NETLIST=$(ECO_TILE_SOURCE)/hvr_tile.v RETIME_SPEF=$(ECO_TILE_SOURCE)/hvr_tile_$(2).spef \
+  RETIME_SDC=constraints/hvr_tile.sdc RETIME_LIBRARY_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM \
+  sta -no_init -no_splash -exit -threads 1 eco/tile_retime.tcl >$(3).log 2>&1
+
+# report of a case and session: CASE/MODE_CORNER.txt
+$(ECO_RETIME_WORK)/%.txt: $(ECO_TILE_SOURCE)/hvr_tile.lef eco/tile_retime.tcl constraints/hvr_tile.sdc mk/eco.mk
+	mkdir -p $(dir $@)
+	$(call ECO_RETIME,$(word 1,$(subst _, ,$(notdir $*))),$(word 2,$(subst _, ,$(notdir $*))),$@.new,$(ECO_RETIME_SLEWS_$(patsubst %/,%,$(dir $*))),$(ECO_RETIME_LOADS_$(patsubst %/,%,$(dir $*)))) || true
+	grep -q '^verdict' $@.new || { echo "FAIL tile re-timing $* stopped"; tail -5 $@.new.log; exit 1; }
+	mv $@.new $@
+
+ECO_RETIME_REPORTS := $(foreach case,$(ECO_RETIME_CASES),$(foreach session,$(ECO_RETIME_SESSIONS),$(ECO_RETIME_WORK)/$(case)/$(session).txt))
+
+# the derivation's table, and the re-timing at the limits, which must pass in every session
+eco-tile-retime: $(ECO_RETIME_REPORTS) eco/derive_limits.py
+	python3 eco/derive_limits.py $(ECO_RETIME_WORK) --sessions $(ECO_RETIME_SESSIONS) \
+	  --slews $(ECO_SWEEP_SLEWS_PS) --loads $(ECO_SWEEP_LOADS_FF) | tee $(ECO_RETIME_WORK)/derivation.txt
+	@status=0; for session in $(ECO_RETIME_SESSIONS); do \
+	  report=$(ECO_RETIME_WORK)/limits/$$session.txt; \
+	  grep -E '^(tile|FAIL|verdict)' $$report | sed "s|^|limits $$session: |"; \
+	  grep -qx 'verdict PASS' $$report || status=1; \
+	done; exit $$status
+
+# the ECO round on the released top, then its final report and GDS
+$(ECO_STAMPS)/eco.hash: $(ECO_TILE_VIEWS)/hvr_tile.lef FORCE
+	$(call eco_hash,$(ECO_START_ODB) $(ECO_TILE_LIBS) $(ECO_TILE_GDS) $(FABRIC_CONFIG) $(FABRIC_BACK_END) \
+	  constraints/hvr_fabric.sdc eco/repeaters.tcl eco/round.tcl flow/common/extract.tcl \
+	  flow/fabric/pre_global_route.tcl flow/fabric/pre_final_report.tcl flow/fabric/net_names.tcl)
+
+$(ECO_WORK)/final.odb: $(ECO_STAMPS)/eco.hash
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=6_0_extract \
+	  ECO_ODB=$(ECO_START_ODB) ECO_SPEF=$(ECO_RESULTS)/start.spef >/dev/null
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/repeaters.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_ODB=$(ECO_START_ODB) ECO_SPEF=$(ECO_RESULTS)/start.spef FABRIC_SDC=$(CURDIR)/constraints/hvr_fabric.sdc \
+	  ECO_SLEW_LIMITS='$(TILE_PIN_SLEW_LIMITS)' ECO_LOAD_LIMITS='$(TILE_PIN_LOAD_LIMITS)' \
+	  ECO_SEGMENT_UM=$(ECO_SEGMENT_UM) ECO_SLEW_TARGET_PS=$(ECO_SLEW_TARGET_PS) ECO_BUFFERS='$(ECO_BUFFERS)' >/dev/null
+	grep -E 'FLW-09(3[06]|5[3-9]|6[01])' $(ECO_LOGS)/6_0_eco.log
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) ADDITIONAL_GDS=$(ECO_TILE_GDS) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_WORK)/final.gds
+	cp $(ECO_RESULTS)/6_final.odb $@
+	FABRIC_ODB=$@ $(FABRIC_OPENROAD) flow/fabric/net_names.tcl
+	$(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/fabric/report_timing.tcl FABRIC_ODB=$@ FABRIC_SDC=$(FABRIC_WORK)/cts.sdc \
+	  FABRIC_TREE=1 FABRIC_PARASITICS=extraction FABRIC_TIMING=$(ECO_REPORTS)/final_timing.txt \
+	  RUN_LOG_NAME_STEM=6_timing run >/dev/null
+	grep -E '^(wns|tns|endpoints|whs)' $(ECO_REPORTS)/final_timing.txt
+
+eco: $(ECO_WORK)/final.odb
+
+# the corrected top's views, as the top's flow writes them, with the limited tile views
+ECO_VIEWS := $(ECO_WORK)/views
+
+$(ECO_VIEWS)/hvr_fabric.lef: $(ECO_WORK)/final.odb constraints/hvr_fabric.sdc flow/fabric/views.tcl
+	mkdir -p $(ECO_VIEWS)
+	for corner in slow fast typical; do \
+	  $(ECO_ORFS) NUM_CORES=$(FABRIC_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/fabric/views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner FABRIC_ODB=$< FABRIC_CORNER=$$corner FABRIC_VIEWS=$(ECO_VIEWS) >/dev/null || exit 1; \
+	done
+	cp $(ECO_WORK)/final.gds $(ECO_VIEWS)/hvr_fabric.gds
+	cd $(ECO_VIEWS) && test -s hvr_fabric.v && grep -q 'PIN VDD' hvr_fabric.lef && \
+	  for corner in slow fast typical; do test -s hvr_fabric_$$corner.lib && test -s hvr_fabric_$$corner.spef || exit 1; done
+	$(MAKE) --no-print-directory fabric-views-sdc FABRIC_VIEWS=$(ECO_VIEWS) VIEWS_SDC_FABRIC_SOURCE=$(ECO_VIEWS) \
+	  VIEWS_SDC_TILE_SOURCE=$(ECO_TILE_VIEWS) VIEWS_SDC_LOGS=$(ECO_WORK)/views_sdc
+
+eco-views: $(ECO_VIEWS)/hvr_fabric.lef
+
+# Hand-off views of release 1.0.1, each opening with a comment that says how it was made: the tile's LEF
+# and limited Liberty, the corrected top's LEF and Liberty, and the SDC of each mode of both levels.
+# make handoff-record copies them into handoff/, where sign-off's rebuilt check compares them with these.
+HANDOFF_BUILT := $(ECO_WORK)/handoff
+HANDOFF_FILES := hvr_tile.lef $(foreach corner,$(ECO_CORNERS),hvr_tile_$(corner).lib) hvr_tile_func.sdc hvr_tile_shift.sdc \
+  hvr_fabric.lef $(foreach corner,$(ECO_CORNERS),hvr_fabric_$(corner).lib) hvr_fabric_func.sdc hvr_fabric_shift.sdc
+
+$(HANDOFF_BUILT)/hvr_fabric.lef: $(ECO_VIEWS)/hvr_fabric.lef $(ECO_TILE_VIEWS)/hvr_tile.lef eco/handoff_header.sh
+	mkdir -p $(HANDOFF_BUILT)
+	$(MAKE) --no-print-directory tile-views-sdc
+	eco/handoff_header.sh lef "write_abstract_lef on release 1.0's tile (flow/tile/views.tcl)" \
+	  <$(ECO_TILE_VIEWS)/hvr_tile.lef >$(HANDOFF_BUILT)/hvr_tile.lef
+	for corner in $(ECO_CORNERS); do \
+	  cp $(ECO_TILE_VIEWS)/hvr_tile_$$corner.lib $(HANDOFF_BUILT)/ && \
+	  eco/handoff_header.sh lib "write_timing_model on the corrected top (flow/fabric/views.tcl), corner $$corner" \
+	    <$(ECO_VIEWS)/hvr_fabric_$$corner.lib >$(HANDOFF_BUILT)/hvr_fabric_$$corner.lib || exit 1; \
+	done
+	for mode in func shift; do \
+	  eco/handoff_header.sh sdc "scripts/report_views_sdc.tcl on release 1.0's tile, mode $$mode" \
+	    <$(TILE_VIEWS)/hvr_tile_$$mode.sdc >$(HANDOFF_BUILT)/hvr_tile_$$mode.sdc && \
+	  eco/handoff_header.sh sdc "scripts/report_views_sdc.tcl on the corrected top, mode $$mode" \
+	    <$(ECO_VIEWS)/hvr_fabric_$$mode.sdc >$(HANDOFF_BUILT)/hvr_fabric_$$mode.sdc || exit 1; \
+	done
+	eco/handoff_header.sh lef "write_abstract_lef on the corrected top (flow/fabric/views.tcl)" \
+	  <$(ECO_VIEWS)/hvr_fabric.lef >$@.new && mv $@.new $@
+	ls -l $(HANDOFF_BUILT)
+
+handoff-views: $(HANDOFF_BUILT)/hvr_fabric.lef
+
+handoff-record: handoff-views
+	mkdir -p handoff
+	cd $(HANDOFF_BUILT) && cp $(HANDOFF_FILES) $(CURDIR)/handoff/
+
+# Release 1.0's stage hashes and final databases, recorded in eco/release-1.0.sha256: the ECO's addition
+# must leave them as they are.
+RELEASE_HASHES := eco/release-1.0.sha256
+RELEASE_HASHED := $(sort $(wildcard $(abspath $(BUILD))/tile/stamps/*.hash $(abspath $(BUILD))/fabric/stamps/*.hash)) \
+  $(abspath $(BUILD))/tile/final.odb $(abspath $(BUILD))/fabric/final.odb
+
+check-release-hashes:
+	scripts/check_release_hashes.sh $(RELEASE_HASHES) $(BUILD)
+
+# a record with one stage hash changed, and one that names a missing file, must fail
+check-release-hashes-fails:
+	mkdir -p $(ECO_WORK)
+	! scripts/check_release_hashes.sh tests/cases/release_hashes_bad.sha256 tests/cases/release_hashes_build \
+	  >$(ECO_WORK)/release_hashes_fails.txt 2>&1
+	grep -Fx 'FAIL fabric/stamps/route.hash: sha256 differs from release 1.0' $(ECO_WORK)/release_hashes_fails.txt
+	grep -Fx 'FAIL fabric/final.odb: missing' $(ECO_WORK)/release_hashes_fails.txt
+	grep -Fx 'pass tile/stamps/synth.hash' $(ECO_WORK)/release_hashes_fails.txt
+	grep -Fx 'release hashes: FAIL' $(ECO_WORK)/release_hashes_fails.txt
+
+CHECK_FAILURE_TARGETS += check-release-hashes-fails
+
+# writes the record from a build of release 1.0 (the tag v1.0), before the ECO's stages run
+release-hashes-record:
+	{ echo '# Release 1.0 (tag v1.0): sha256 of each stage hash and of both final databases under the build folder.'; \
+	  echo '# Written by make release-hashes-record from a build of release 1.0; scripts/check_release_hashes.sh reads it.'; \
+	  cd $(abspath $(BUILD)) && sha256sum $(patsubst $(abspath $(BUILD))/%,%,$(RELEASE_HASHED)); } >$(RELEASE_HASHES)
+	cat $(RELEASE_HASHES)
+
+# sign-off of the corrected top, with the limited tile views
+eco-signoff: eco-views
+	signoff run signoff/hvr_fabric_eco.toml -j $(THREADS)
+
+# Electrical check alone on release 1.0's final database with the limited views and the released SDC: it
+# must fail at the tile's scan_in pins at the Liberty's figure. A second run, with a load limit below the
+# largest load that release 1.0's top puts on a tile output, must fail at that pin.
+ECO_ELECTRICAL_LOAD_PROBE_FF ?= 5
+
+eco-electrical-fails: eco-tile-views
+	signoff run signoff/hvr_fabric_eco.toml --only electrical -D top=build/fabric -D tile_views=build/fabric_eco/tile_views \
+	  --out $(BUILD)/signoff/eco_electrical_release || true
+	mkdir -p $(ECO_WORK)/tile_views_load_probe
+	for corner in $(ECO_CORNERS); do \
+	  python3 eco/limit_liberty.py $(ECO_TILE_SOURCE)/hvr_tile_$$corner.lib $(ECO_WORK)/tile_views_load_probe/hvr_tile_$$corner.lib \
+	    --label "release 1.0's view hvr_tile_$$corner.lib, load limit probe" \
+	    --max-capacitance '*=$(ECO_ELECTRICAL_LOAD_PROBE_FF)' || exit 1; \
+	done
+	cp $(ECO_TILE_SOURCE)/hvr_tile.lef $(ECO_WORK)/tile_views_load_probe/
+	signoff run signoff/hvr_fabric_eco.toml --only electrical -D top=build/fabric \
+	  -D tile_views=build/fabric_eco/tile_views_load_probe --out $(BUILD)/signoff/eco_electrical_load || true
+	python3 scripts/eco_electrical_items.py $(BUILD)/signoff/eco_electrical_release/report.json \
+	  $(BUILD)/signoff/eco_electrical_load/report.json
+
+FORCE:
