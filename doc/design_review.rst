@@ -215,3 +215,60 @@ Findings from the runs
        repairs leave that margin on these paths.
      - ``make flat-timing``
      - fixed in the flow's constraints
+
+Release 1.0.1 ECO
+-----------------
+
+The plan for the ECO that holds the tile's pins to slew and load limits and repairs the unbuffered scan inputs
+was read against release 1.0's records, constraints and scripts before the work started. Five faults were
+found, and the plan was corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 32 16 12
+
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+     - Verdict
+   * - E1
+     - A ``max_transition`` taken from the tile's closing drivers (BUFx4 at the data inputs, BUFx8 at
+       ``clk``, about 21 ps at the slow corner) fails every tile ``clk`` pin (64 to 86 ps in flat-1) and
+       many of the top's nets into ``cfg_*``, ``result_*`` and ``rst_n``, which no small ECO can repair.
+     - The specification derives each group's slew limit and the output load limit on the released tile,
+       which is timed again at them (Limits at the tile's pins); ``clk`` gets no ``max_transition``.
+     - ``make eco-tile-retime`` (tile-retime-1); the ECO configuration's electrical check
+     - limits derived in tile-retime-1
+   * - E2
+     - ``scan_en`` is held constant by case analysis in both sign-off modes, so a slew check that skips
+       constant pins never sees the eight tile ``scan_en`` pins, although the net switches between shift and
+       capture.
+     - ``make tile-pins`` times every tile pin with ``scan_en`` free and lists the pins that the sign-off
+       modes hold constant; it runs in ``make signoff``.
+     - ``make tile-pins`` and its failing cases (``check-tile-pins-fails``)
+     - check in place
+   * - E3
+     - A design-wide ``set_max_transition`` in the SDC also flags the ``scan_in`` pins, so a failing run on the
+       SDC's limit alone does not show that the tile's Liberty limits are read; nothing exercises
+       ``max_capacitance``.
+     - The failing run uses the limited Liberty with the released SDC and must fail at the Liberty's figure;
+       ``max_capacitance`` gets a failing run of its own, with a load limit below a load of the released top.
+     - ``make eco-electrical-fails``
+     - target in place
+   * - E4
+     - The top's released stages hash ``build/tile/views``, so writing limited views there rebuilds the whole
+       top differently from release 1.0. The shared ECO helper routes every net again on DRT-1231, which in
+       release 1.0's second round rerouted 44,196 nets and cost 12.4 ps of setup.
+     - Limited views in ``build/fabric_eco/tile_views``; the ECO's own round helper (``eco/round.tcl``) in
+       which that stop is an error; the refilled fillers under ``[frozen]`` ``except``; a check that release
+       1.0's stage hashes and final databases are unchanged.
+     - ``make check-release-hashes`` in ``make signoff``; the ECO configuration's frozen check
+     - in place
+   * - E5
+     - Moving every ``scan_in`` and ``scan_out`` port beneath tiles 0 and 7 would also move chain 16, which
+       runs on ``hclk`` through the strip's middle with about 235 ps to spare at its first flop in ``func``.
+     - Only the core chains' ports ``[15:0]`` move, at the next floorplan; chain 16 keeps its pins beside its
+       flops.
+     - The specification (Floorplan) and the integration notes
+     - written in the specification

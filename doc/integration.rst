@@ -520,6 +520,24 @@ R10), so the header of the ``shift`` view advises holding 1 on the flops' scan e
 ``shift`` view. The per-mode views of the final databases of tile-signoff-9 and fabric-signoff-8 were written
 by ``make tile-views-sdc fabric-views-sdc`` at commit 3a71fd7.
 
+Views of release 1.0.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0.1 adds the specification's limits at the tile's pins (Limits at the tile's pins) to the tile's
+Liberty views: ``max_transition`` of 75 ps on ``rst_n``, 200 ps on ``cfg_*`` and 300 ps on every other data
+input, none on ``clk``, and ``max_capacitance`` of 40 fF on every output. ``make eco-tile-views`` writes these
+limited copies from release 1.0's views with ``eco/limit_liberty.py`` into ``build/fabric_eco/tile_views``;
+``build/tile/views`` stays as release 1.0 wrote it, since the top's released stages hash it. An integrator who
+reads the tile's Liberty should read the limited views, so that the repair and electrical checks of the
+level above hold the tile's pins to them.
+
+The small views of release 1.0.1 are kept in the repository under ``handoff/``, each opening with a comment
+that names what wrote it: the tile's LEF and its limited Liberty at the three corners, the corrected top's LEF
+and Liberty at the three corners, and the SDC of each mode of both levels. ``make handoff-views`` writes them
+under ``build/fabric_eco/handoff`` and ``make handoff-record`` copies them into ``handoff/``; the ECO's
+sign-off configuration compares each committed view with the one just built (its ``rebuilt`` check). GDS,
+SPEF and netlists stay build products.
+
 The tile's Liberty and flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -24,8 +24,16 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 source $::env(FABRIC_SDC)
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ECO_SPEF)
+# Development only: with ECO_SPEF empty the wires are estimated from placement, and with ECO_PLAN_ONLY set
+# the session stops after the plan and the sizing, before any routing, and writes nothing.
+set plan_only [expr {[info exists ::env(ECO_PLAN_ONLY)] && $::env(ECO_PLAN_ONLY) ne ""}]
+if {$::env(ECO_SPEF) eq ""} {
+    utl::warn FLW 963 "eco: no SPEF, wires estimated from placement (development only)"
+    estimate_parasitics -placement
+} else {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(ECO_SPEF)
+    }
 }
 eco_slack_line "release 1.0"
 
@@ -145,6 +153,7 @@ proc terminal_xy {object kind} {
     return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# the terminals of a net, each as {kind object x y}, kind port or pin: its drivers and its loads
 proc net_terminals {net} {
     set drivers {}
     set loads {}
@@ -164,27 +173,27 @@ proc net_terminals {net} {
             lappend loads $entry
         }
     }
-    if {[llength $drivers] != 1 || [llength $loads] != 1} {
-        utl::error FLW 956 "eco: net [$net getName] has [llength $drivers] drivers and [llength $loads] loads, one of each expected"
+    if {[llength $drivers] != 1} {
+        utl::error FLW 956 "eco: net [$net getName] has [llength $drivers] drivers, one expected"
     }
-    return [list [lindex $drivers 0] [lindex $loads 0]]
+    return [list [lindex $drivers 0] $loads]
 }
 
-# The point beside a tile pin in the margin rows, or the terminal itself if it is no tile pin on the
-# tile's west or east edge. A tile pin's repeater stands 1.5 um outside the tile's halo.
+# The point just outside the tile edge that a tile pin stands on, in the rows beside it: the margin rows
+# beside tiles 0 and 7, the strip under the tiles or the band above them. Any other terminal is its own
+# point.
 proc beside {terminal} {
     lassign $terminal kind object x y
     if {$kind ne "pin" || [[[$object getInst] getMaster] getName] ne "hvr_tile"} {
         return [list $x $y]
     }
     set box [[$object getInst] getBBox]
-    if {abs($x - [um [$box xMin]]) < 0.5} {
-        return [list [expr {[um [$box xMin]] - 2.6}] $y]
-    }
-    if {abs($x - [um [$box xMax]]) < 0.5} {
-        return [list [expr {[um [$box xMax]] + 2.6}] $y]
-    }
-    return [list $x $y]
+    set edges [list \
+        [list [expr {abs($x - [um [$box xMin]])}] [expr {[um [$box xMin]] - 2.6}] $y] \
+        [list [expr {abs($x - [um [$box xMax]])}] [expr {[um [$box xMax]] + 2.6}] $y] \
+        [list [expr {abs($y - [um [$box yMin]])}] $x [expr {[um [$box yMin]] - 2.0}]] \
+        [list [expr {abs($y - [um [$box yMax]])}] $x [expr {[um [$box yMax]] + 2.0}]]]
+    return [lrange [lindex [lsort -real -index 0 $edges] 0] 1 2]
 }
 
 # The path of a net as a list of corner points: from the driver (or the point beside it) down or up to the
@@ -216,8 +225,34 @@ proc path_point {points distance} {
     }
 }
 
-# A repeater chain on each net over a limit. The chain's places: one beside each tile terminal, and the
-# rest evenly along the path, at most segment_um apart.
+# The places of a net's repeaters, from its driver towards its load. A net with one driver and one load
+# gets one repeater beside each tile terminal and the rest evenly along its path, at most segment_um
+# apart. A net with more loads keeps its wires to them; the tile pin alone is split off by one repeater
+# beside it.
+proc repeater_places {driver loads tile_terminal} {
+    if {[llength $loads] != 1} {
+        return [list [beside $tile_terminal]]
+    }
+    set load [lindex $loads 0]
+    set points [net_path $driver $load]
+    set length [path_length $points]
+    set places {}
+    if {[beside $driver] ne [lrange $driver 2 3]} {
+        lappend places [path_point $points 0.0]
+    }
+    set between [expr {max(0, int(ceil($length / $::segment_um)) - 1)}]
+    for {set i 1} {$i <= $between} {incr i} {
+        lappend places [path_point $points [expr {$i * $length / ($between + 1)}]]
+    }
+    if {[beside $load] ne [lrange $load 2 3]} {
+        lappend places [path_point $points $length]
+    }
+    return $places
+}
+
+# Repeaters on each net over a limit, in a chain from the driver's side. For a tile input the net keeps its
+# driver and other loads and feeds the first repeater, and the last repeater drives the tile pin alone. For
+# a tile output the tile pin drives the first repeater alone, and the last drives the net's loads.
 eco_begin
 set db [ord::get_db]
 set first_buffer [$db findMaster [lindex $buffers 0]]
@@ -225,48 +260,31 @@ set chains [dict create]
 set count 0
 dict for {net_name entry} $over {
     set net [$block findNet $net_name]
-    lassign [net_terminals $net] driver load
-    set points [net_path $driver $load]
-    set length [path_length $points]
-    set places {}
-    set start 0.0
-    set end $length
-    # a tile output drives its first repeater beside it, and a tile input is driven from beside it
-    if {[beside $driver] ne [lrange $driver 2 3]} {
-        lappend places [path_point $points 0.0]
-        set start 0.0
-    }
-    set last {}
-    if {[beside $load] ne [lrange $load 2 3]} {
-        set last [path_point $points $length]
-    }
-    set span [expr {$end - $start}]
-    set between [expr {max(0, int(ceil($span / $segment_um)) - 1)}]
-    for {set i 1} {$i <= $between} {incr i} {
-        lappend places [path_point $points [expr {$start + $i * $span / ($between + 1)}]]
-    }
-    if {[llength $last]} {
-        lappend places $last
-    }
-    if {![llength $places]} {
-        utl::error FLW 957 "eco: net $net_name over its limit on a path of [format %.1f $length] um gets no repeater"
-    }
+    lassign $entry pin_name
+    lassign [split $pin_name /] tile_name terminal_name
+    set tile_iterm [[$block findInst $tile_name] findITerm $terminal_name]
+    set tile_terminal [list pin $tile_iterm {*}[terminal_xy $tile_iterm pin]]
+    lassign [net_terminals $net] driver loads
+    set input [expr {![$tile_iterm isOutputSignal]}]
+    set places [repeater_places $driver $loads $tile_terminal]
 
-    # the chain, from the driver: the net keeps the driver and feeds the first repeater; each repeater
-    # drives a new net; the last one drives the load
-    lassign $load load_kind load_object
-    if {$load_kind eq "pin"} {
-        $load_object disconnect
+    $tile_iterm disconnect
+    if {$input} {
+        set input_net $net
     } else {
-        utl::error FLW 958 "eco: net $net_name ends at a port"
+        set input_net [odb::dbNet_create $block eco_pin_net_$count]
+        $tile_iterm connect $input_net
     }
-    set input_net $net
     set chain {}
     foreach place $places {
         set name eco_pin_repeater_$count
         set inst [odb::dbInst_create $block $first_buffer $name]
-        set output_net [odb::dbNet_create $block eco_pin_net_$count]
         [$inst findITerm A] connect $input_net
+        if {!$input && $place eq [lindex $places end]} {
+            set output_net $net
+        } else {
+            set output_net [odb::dbNet_create $block eco_pin_net_[expr {$input ? $count : $count + 1}]]
+        }
         [$inst findITerm Y] connect $output_net
         lassign $place x y
         set width [$first_buffer getWidth]
@@ -277,10 +295,13 @@ dict for {net_name entry} $over {
         set input_net $output_net
         incr count
     }
-    $load_object connect $input_net
+    if {$input} {
+        $tile_iterm connect $input_net
+    }
     dict set chains $net_name $chain
-    utl::info FLW 959 [format "eco: net %s, path %.1f um, %d repeaters: %s" $net_name $length [llength $chain] \
-        [join [lmap name $chain {format "%s (%.1f, %.1f)" $name {*}[lmap v [[$block findInst $name] getLocation] {um $v}]}] ", "]]
+    utl::info FLW 959 [format "eco: net %s at %s, %d loads, %d repeaters: %s" $net_name $pin_name [llength $loads] \
+        [llength $chain] [join [lmap name $chain {format "%s (%.1f, %.1f)" $name \
+        {*}[lmap v [[$block findInst $name] getLocation] {um $v}]}] ", "]]
 }
 utl::info FLW 960 "eco: $count repeaters on [dict size $chains] nets"
 
@@ -301,7 +322,7 @@ if {$count} {
                 set master [get_property $inst ref_name]
                 set index [lsearch -exact $buffers $master]
                 if {$slew > $slew_target && $index + 1 < [llength $buffers]} {
-                    replace_cell $inst [get_lib_cells */[lindex $buffers [expr {$index + 1}]]]
+                    replace_cell $inst [lindex [get_lib_cells */[lindex $buffers [expr {$index + 1}]]] 0]
                     incr resized
                 }
             }
@@ -322,6 +343,10 @@ if {$count} {
                 [get_property [get_cells $name] ref_name] $slew]
         }
     }
+}
+if {$plan_only} {
+    utl::info FLW 964 "eco: plan only, nothing routed or written"
+    exit
 }
 eco_end
 

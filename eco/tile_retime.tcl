@@ -12,23 +12,13 @@
 set start [clock seconds]
 set script_dir [file dirname [info script]]
 source $script_dir/../scripts/parasitic_annotation.tcl
+source $script_dir/../scripts/session_common.tcl
 set mode $::env(SIGNOFF_MODE)
 set corner $::env(RETIME_CORNER)
 set report $::env(RETIME_REPORT)
 set failures 0
 set slews [expr {[info exists ::env(RETIME_SLEWS)] ? $::env(RETIME_SLEWS) : ""}]
 set loads [expr {[info exists ::env(RETIME_LOADS)] ? $::env(RETIME_LOADS) : ""}]
-
-proc put {line} {
-    set out [open $::report a]
-    puts $out $line
-    close $out
-}
-
-proc fail {message} {
-    put "FAIL $message"
-    incr ::failures
-}
 
 proc ps {seconds} {
     return [format %.1f [sta::time_sta_ui $seconds]]
@@ -71,14 +61,7 @@ set status [catch {
         error "inputs missing"
     }
     set step "reading the cells"
-    set library_dir $::env(RETIME_LIBRARY_DIR)
-    set corner_tag [dict get {slow SS fast FF} $corner]
-    foreach flavour {LVT RVT} {
-        foreach part {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz \
-                SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
-            read_liberty $library_dir/asap7sc7p5t_[format $part $flavour $corner_tag]
-        }
-    }
+    read_corner_cells $::env(RETIME_LIBRARY_DIR) $corner
 
     set step "linking the netlist"
     read_verilog $::env(RETIME_NETLIST)

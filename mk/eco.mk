@@ -55,6 +55,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(FABRIC_DONT_USE)'
 
 .PHONY: eco-tile-views eco-tile-retime eco eco-views eco-signoff eco-own-checks eco-tile-pins-before \
+  eco-tile-pins eco-flat-timing eco-scan-shift eco-scan-exceptions eco-ir-own-cells eco-ir-placement eco-release \
   eco-electrical-fails check-release-hashes check-release-hashes-fails release-hashes-record handoff-views \
   handoff-record FORCE
 
@@ -218,9 +219,48 @@ release-hashes-record:
 	  cd $(abspath $(BUILD)) && sha256sum $(patsubst $(abspath $(BUILD))/%,%,$(RELEASE_HASHED)); } >$(RELEASE_HASHES)
 	cat $(RELEASE_HASHES)
 
-# sign-off of the corrected top, with the limited tile views
-eco-signoff: eco-views
+# sign-off of the corrected top, with the limited tile views and the hand-off views to compare
+eco-signoff: eco-views handoff-views
 	signoff run signoff/hvr_fabric_eco.toml -j $(THREADS)
+
+# The project's own checks on the corrected top: every tile pin within its limit with scan_en free (before
+# the ECO on release 1.0's top, and after it), flat timing and clock insertion, scan shift through all 17
+# chains, the scan exceptions' structure, the own cells' drop from the ECO's sign-off and the drop at each
+# tile placement.
+ECO_OWN_CHECKS := eco-tile-pins-before eco-tile-pins eco-flat-timing eco-scan-shift eco-scan-exceptions \
+  eco-ir-own-cells eco-ir-placement
+
+eco-tile-pins-before: eco-tile-views
+	$(MAKE) --no-print-directory -j2 tile-pins TILE_PINS_WORK=$(ECO_WORK)/tile_pins_release \
+	  TILE_PINS_TOP_VIEWS=$(FABRIC_VIEWS) TILE_PINS_TILE_VIEWS=$(ECO_TILE_VIEWS) || true
+
+eco-tile-pins: eco-views
+	$(MAKE) --no-print-directory -j2 tile-pins TILE_PINS_WORK=$(ECO_WORK)/tile_pins TILE_PINS_TOP_VIEWS=$(ECO_VIEWS) \
+	  TILE_PINS_TILE_VIEWS=$(ECO_TILE_VIEWS)
+
+eco-flat-timing: eco-views
+	$(MAKE) --no-print-directory -j4 flat-timing clock-insertion FLAT_WORK=$(ECO_WORK)/flat FLAT_TOP_VIEWS=$(ECO_VIEWS)
+
+eco-scan-shift: eco
+	$(MAKE) --no-print-directory scan-shift-fabric SCAN_FABRIC_NETLIST=$(ECO_WORK)/final.odb \
+	  CHECKS_SIM_WORK=$(ECO_WORK)/checks_sim
+
+eco-scan-exceptions: eco
+	$(MAKE) --no-print-directory check-scan-exceptions SCAN_EXCEPTIONS_FABRIC_ODB=$(ECO_WORK)/final.odb \
+	  SCAN_EXCEPTIONS_WORK=$(ECO_WORK)/scan_exceptions
+
+eco-ir-own-cells:
+	$(MAKE) --no-print-directory ir-own-cells IR_OWN_SIGNOFF=$(abspath $(BUILD))/signoff/hvr_fabric_eco \
+	  IR_OWN_WORK=$(ECO_WORK)/ir_own_cells
+
+eco-ir-placement: eco
+	$(MAKE) --no-print-directory ir-placement IR_FABRIC_ODB=$(ECO_WORK)/final.odb IR_WORK=$(ECO_WORK)/ir
+
+eco-own-checks: $(ECO_OWN_CHECKS)
+
+# release 1.0.1 after release 1.0: the hash check, the ECO's sign-off and its own checks
+eco-release: check-release-hashes eco-signoff
+	$(MAKE) --no-print-directory eco-own-checks
 
 # Electrical check alone on release 1.0's final database with the limited views and the released SDC: it
 # must fail at the tile's scan_in pins at the Liberty's figure. A second run, with a load limit below the

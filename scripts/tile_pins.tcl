@@ -1,19 +1,9 @@
 set start [clock seconds]
 source [file join [file dirname [info script]] parasitic_annotation.tcl]
+source [file join [file dirname [info script]] session_common.tcl]
 set corner $::env(TILE_PINS_CORNER)
 set report $::env(TILE_PINS_REPORT)
 set failures 0
-
-proc put {line} {
-    set out [open $::report a]
-    puts $out $line
-    close $out
-}
-
-proc fail {message} {
-    put "FAIL $message"
-    incr ::failures
-}
 
 proc finish {} {
     put "session of [expr {[clock seconds] - $::start}] s"
@@ -189,16 +179,8 @@ if {$failures} {
 
 set step ""
 set status [catch {
-    # the corner's cells alone, in the flavours that both levels use
     set step "reading the cells"
-    set library_dir $::env(TILE_PINS_LIBRARY_DIR)
-    set corner_tag [dict get {slow SS fast FF} $corner]
-    foreach flavour {LVT RVT} {
-        foreach part {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz \
-                SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
-            read_liberty $library_dir/asap7sc7p5t_[format $part $flavour $corner_tag]
-        }
-    }
+    read_corner_cells $::env(TILE_PINS_LIBRARY_DIR) $corner
 
     set step "reading the tile's Liberty"
     set liberty_pins [liberty_pin_limits $::env(TILE_PINS_TILE_LIBERTY) hvr_tile]
