@@ -35,7 +35,7 @@ ECO_SLEW_TARGET_PS := 100
 ECO_BUFFERS := BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
 
 # fixed thread counts, as the top's flow has them, so that runs repeat exactly
-ECO_SETTINGS := threads=$(FABRIC_DRT_THREADS) slews=$(TILE_PIN_SLEW_LIMITS) loads=$(TILE_PIN_LOAD_LIMITS) \
+ECO_SETTINGS = threads=$(FABRIC_DRT_THREADS) slews=$(TILE_PIN_SLEW_LIMITS) loads=$(TILE_PIN_LOAD_LIMITS) \
   segment=$(ECO_SEGMENT_UM) target=$(ECO_SLEW_TARGET_PS) buffers=$(ECO_BUFFERS) \
   dont_use=$(FABRIC_DONT_USE)
 
@@ -263,13 +263,12 @@ eco-release: check-release-hashes eco-signoff
 	$(MAKE) --no-print-directory eco-own-checks
 
 # Electrical check alone on release 1.0's final database with the limited views and the released SDC: it
-# must fail at the tile's scan_in pins at the Liberty's figure. A second run, with a load limit below the
-# largest load that release 1.0's top puts on a tile output, must fail at that pin.
-ECO_ELECTRICAL_LOAD_PROBE_FF ?= 5
+# must fail at tile 0's scan_in pins at the Liberty's figure. A second run, with views whose load limit is
+# below the largest load that release 1.0's top puts on a tile output (make eco-tile-pins-before), must
+# fail at that pin. Each run has its own folder under build/signoff.
+ECO_ELECTRICAL_LOAD_PROBE_FF := 20
 
 eco-electrical-fails: eco-tile-views
-	signoff run signoff/hvr_fabric_eco.toml --only electrical -D top=build/fabric -D tile_views=build/fabric_eco/tile_views \
-	  --out $(BUILD)/signoff/eco_electrical_release || true
 	mkdir -p $(ECO_WORK)/tile_views_load_probe
 	for corner in $(ECO_CORNERS); do \
 	  python3 eco/limit_liberty.py $(ECO_TILE_SOURCE)/hvr_tile_$$corner.lib $(ECO_WORK)/tile_views_load_probe/hvr_tile_$$corner.lib \
@@ -277,9 +276,14 @@ eco-electrical-fails: eco-tile-views
 	    --max-capacitance '*=$(ECO_ELECTRICAL_LOAD_PROBE_FF)' || exit 1; \
 	done
 	cp $(ECO_TILE_SOURCE)/hvr_tile.lef $(ECO_WORK)/tile_views_load_probe/
+	signoff run signoff/hvr_fabric_eco.toml --only electrical -D top=build/fabric -D tile_views=build/fabric_eco/tile_views \
+	  -j 2 --out $(BUILD)/signoff/eco_electrical_release >$(ECO_WORK)/eco_electrical_release.txt 2>&1 || true
 	signoff run signoff/hvr_fabric_eco.toml --only electrical -D top=build/fabric \
-	  -D tile_views=build/fabric_eco/tile_views_load_probe --out $(BUILD)/signoff/eco_electrical_load || true
+	  -D tile_views=build/fabric_eco/tile_views_load_probe -j 2 --out $(BUILD)/signoff/eco_electrical_load \
+	  >$(ECO_WORK)/eco_electrical_load.txt 2>&1 || true
 	python3 scripts/eco_electrical_items.py $(BUILD)/signoff/eco_electrical_release/report.json \
-	  $(BUILD)/signoff/eco_electrical_load/report.json
+	  --expect 'gen_tile\\?\[0\\?\]\.tile/scan_in' ; \
+	status=$$?; python3 scripts/eco_electrical_items.py $(BUILD)/signoff/eco_electrical_load/report.json \
+	  --expect '(?i)capacit'; exit $$(( status + $$? ))
 
 FORCE:
