@@ -267,7 +267,8 @@ found, and the plan was corrected.
      - in place
    * - E5
      - Moving every ``scan_in`` and ``scan_out`` port beneath tiles 0 and 7 would also move chain 16, which
-       runs on ``hclk`` through the strip's middle with about 235 ps to spare at its first flop in ``func``.
+       runs on ``hclk`` through the strip's middle with little to spare in ``func`` (159.7 ps from
+       ``scan_in[16]`` to its first flop and 36.7 ps to ``scan_out[16]`` at the slow corner, eco-1).
      - Only the core chains' ports ``[15:0]`` move, at the next floorplan; chain 16 keeps its pins beside its
        flops.
      - The specification (Floorplan) and the integration notes

@@ -655,12 +655,15 @@ The README (Status) gives the state of sign-off and every open item. For integra
   2.68% against 3% (ir-placement-4), and the top's own cells read 1.133% on VDD and 1.190% on VSS against
   1.2% (``make ir-own-cells``, fabric-signoff-8). Flat timing and clock insertion pass (flat-3). The tile is
   signed off (tile-signoff-9, SIGNOFF PASS).
-- The scan inputs reach tile 0 without a repeater. Each ``scan_in[k]`` enters at the middle of the south
-  edge, and its input buffer drives tile 0's west pins over about 450 um. The slew at the tile pin reaches
-  1.16 ns at the slow corner (``gen_tile[0].tile/scan_in[10]``, fabric-route-4), against the specification's
-  limit of 0.32 ns. Sign-off's slew check does not report these pins, because they are inputs of the
-  hardened tile, whose Liberty view sets no ``max_transition``. Shift runs at 10 ns, and the nets are left as
-  routed.
+- Release 1.0's top breaks the limits at the tile's pins that release 1.0.1 adds (Views of release 1.0.1):
+  each ``scan_in[k]`` enters at the middle of the south edge and its input buffer drives tile 0's west pin
+  over about 450 um, 460.4 to 1,132.1 ps of slew at the slow corner against 300 ps; and each tile's ``rst_n``
+  pin, on a net that also feeds nine cells of the strip, sees 103.5 to 138.9 ps against 75 ps (eco-1).
+  Release 1.0's tile views set no limits, so neither the top's repair nor sign-off judged these pins. The
+  release 1.0.1 ECO puts repeaters on those 24 nets; its routed database and sign-off are not finished.
+- Coming pin change: at the next floorplan of the top, ``scan_in[15:0]`` move to the west end of the south
+  edge beneath tile 0 and ``scan_out[15:0]`` to the east end beneath tile 7 (specification, Floorplan).
+  ``scan_in[16]`` and ``scan_out[16]`` stay beside chain 16's flops at the middle of the strip.
 - Hold margins at the fast corner are thin. The tile has +0.1 ps on a port path (``cfg_context[0]`` to
   ``tables.key_applied[5]``, tile-signoff-9), the top has +3.1 ps on a staging word's copy between contexts
   (fabric-signoff-8), and flat timing has +1.3 ps inside tile 1 (flat-3). Setup at the slow corner has

@@ -713,8 +713,10 @@ check at the fast corner. Each strip segment of a core chain starts at tile 7's 
 turns back east to end at its port (Scan), so with the port beneath tile 7 it ends near where it starts.
 
 Chain 16 runs on ``hclk`` through the fabric-domain flops at the middle of the strip, and its pins stay
-beside those flops: at the ends of the die its input would cross 400 um of strip, where in ``func`` its first
-flop has about 235 ps to spare. The integration notes list the pin change as coming.
+beside those flops: at the ends of the die its input would cross 400 um of strip, where in ``func`` the path
+from ``scan_in[16]`` to its first flop has 159.7 ps to spare at the slow corner and the path to
+``scan_out[16]`` 36.7 ps (sta on release 1.0's views, eco-1). The integration notes list the pin change as
+coming.
 
 The tiles route on M1 to M6 (review finding R7). The top routes signals up to M7, and M8 and M9 carry power
 only.

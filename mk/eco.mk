@@ -215,7 +215,8 @@ CHECK_FAILURE_TARGETS += check-release-hashes-fails
 # writes the record from a build of release 1.0 (the tag v1.0), before the ECO's stages run
 release-hashes-record:
 	{ echo '# Release 1.0 (tag v1.0): sha256 of each stage hash and of both final databases under the build folder.'; \
-	  echo '# Written by make release-hashes-record from a build of release 1.0; scripts/check_release_hashes.sh reads it.'; \
+	  echo '# Written by make release-hashes-record from a build whose release 1.0 stages had the inputs of tag v1.0'; \
+	  echo '# (record runs/eco-1.rst); scripts/check_release_hashes.sh reads it.'; \
 	  cd $(abspath $(BUILD)) && sha256sum $(patsubst $(abspath $(BUILD))/%,%,$(RELEASE_HASHED)); } >$(RELEASE_HASHES)
 	cat $(RELEASE_HASHES)
 

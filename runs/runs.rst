@@ -521,3 +521,28 @@ the fast corner, both in ps. Records of single runs are the other pages in this 
      - 0
      - 0
      - 7,105 (cells)
+   * - tile-retime-1
+     - b36f7e9
+     - tile
+     - release 1.0's tile timed again over sweeps of input slew (25 to 320 ps) and output load (5 to 80 fF) and
+       at the pin limits derived from them (``rst_n`` 75 ps, ``cfg_*`` 200 ps, other inputs 300 ps, outputs
+       40 fF): PASS at the limits in both modes at both corners
+     - +0.0
+     - 0
+     - +1.3
+     - not routed
+     - not judged
+     - not measured
+   * - eco-1
+     - 64c83bc
+     - tile and fabric
+     - release 1.0 rebuilt from an empty build folder (final databases identical to release 1.0's, tile
+       sign-off PASS); release hashes recorded; the released top's pins against the limits (16 ``scan_in`` and
+       8 ``rst_n`` over); sign-off's electrical check fails on them at the Liberty's figures, and on a 20 fF
+       load probe; the ECO on the released top started (85 repeaters on 24 nets)
+     - +13.3
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - not measured

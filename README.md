@@ -36,6 +36,7 @@ the final databases of both levels.
 | Tile pins of the top's trunk, slow corner | 30 ps between pins | 28.9 ps between the earliest and latest tile clock pin (tiles 0 to 3 later than tiles 4 to 7) | reports-fabric-signoff-8, aa1a370 |
 | Top setup and hold, both modes, slow and fast corners | no negative slack | setup +13.3 ps (func, SS), hold +3.1 ps (FF), extracted, 5% OCV | fabric-signoff-8, bd124f0 |
 | Top routing, DRC, LVS, slew and load | no violation | 0 router violations after the route and each ECO round, DRC 0, LVS pass, electrical 13 of 13 (the tile's input pins are not judged by sign-off's slew check; see Status) | fabric-route-4, fabric-signoff-8 |
+| Slew at the tiles' data pins and load at their outputs, at the top | the specification's limits: `rst_n` 75 ps, `cfg_*` 200 ps, other inputs 300 ps, outputs 40 fF | not met in release 1.0: tile 0's `scan_in` pins up to 1,132.1 ps, every `rst_n` 103.5 to 138.9 ps (slow); outputs at most 22.57 fF; release 1.0.1's ECO in progress | eco-1, 64c83bc |
 | Top sign-off | SIGNOFF PASS | not met: SIGNOFF OPEN, 28 checks passed, open only on ir (a `tool:` row) | fabric-signoff-8, bd124f0 |
 | Clock insertion and skew from `clk` to every tile flop, both modes | 595 ps, 100 ps | PASS: slow 486.5 to 560.1 ps, skew 73.6 ps; fast 297.0 to 354.5 ps, skew 57.5 ps | flat-3, bd124f0 |
 | Flat setup and hold of the fabric with eight routed tiles | no negative slack | PASS: setup +12.4 ps (func, slow), hold +1.3 ps (fast, inside tile 1), both modes | flat-3, bd124f0 |
@@ -78,10 +79,11 @@ Open:
   `signoff/pending` with a `tool:` reason. `make ir-placement` stands in for the tile placements (2.68% at
   1.25 times the workload, limit 3%), and `make ir-own-cells` reads the top's own cells from sign-off's voltage
   files (1.133% VDD, 1.190% VSS, limit 1.2%).
-- The scan inputs reach tile 0 over about 450 um without a repeater, from the ports at the middle of the south
-  edge to the tile's west pins: up to 1.16 ns of slew at the tile pin at the slow corner, against the 0.32 ns
-  limit. Sign-off's slew check does not report these pins, which are inputs of the hardened tile. Shift at
-  10 ns passes in simulation and in flat timing. The nets are left as routed.
+- Release 1.0 hands off the top with tile pins over their limits: the 16 `scan_in` pins of tile 0 reach
+  1,132.1 ps of slew at the slow corner (limit 300 ps) over about 450 um of unbuffered wire from the ports at
+  the middle of the south edge, and the `rst_n` pins of all eight tiles 103.5 to 138.9 ps (limit 75 ps)
+  (eco-1). Release 1.0's tile views carried no pin limits, so neither the top's repair nor sign-off judged
+  these pins. Release 1.0.1, in progress, holds them to the limits and repairs them (Release).
 - One control mutant survives at the top, `reg_bus.gen_side[1].far_gate.enable` held at 1
   (`hvr_reg_bus.sv:137`). The specification (Top) gives why no input at the ports can show that clock gate.
 
@@ -100,6 +102,27 @@ gives.
   tile placement and the top's own cells' drop pass.
 - Also open: the unbuffered scan inputs to tile 0, and the surviving control mutant (Status).
 
+Release 1.0.1 is in progress: an ECO on release 1.0's databases that holds the tile's pins to the
+specification's limits at the top (Limits at the tile's pins) and repairs the nets that break them. Done at
+commit 64c83bc and after (records tile-retime-1 and eco-1):
+
+- The limits, derived on the released tile and shown met there in both modes at both corners: `rst_n` 75 ps,
+  `cfg_*` 200 ps, every other data input 300 ps, no limit on `clk`, every output 40 fF (tile-retime-1).
+  They are written into copies of the tile's Liberty views (`make eco-tile-views`).
+- Release 1.0 rebuilt from an empty build folder: both final databases identical to release 1.0's, the tile's
+  sign-off SIGNOFF PASS again, and release 1.0's stage hashes recorded in `eco/release-1.0.sha256`, which
+  `make check-release-hashes` compares in `make signoff` (eco-1).
+- Sign-off's electrical check, with the limited views and release 1.0's SDC, fails on release 1.0's top at
+  tile 0's `scan_in` pins at the Liberty's 300 ps, and with a 20 fF probe limit on tile 5's `blk_valid`
+  at 22.57 fF; the project's `make tile-pins` gives the same figures and also times the pins that sign-off's
+  modes hold constant (eco-1).
+- The ECO (`make eco`, `eco/repeaters.tcl` with its own round helper, in which the router's stop on a pin
+  without an access point ends the round) plans 85 repeaters on the 24 nets over a limit; its sign-off
+  configuration is `signoff/hvr_fabric_eco.toml`.
+
+Not done yet: the ECO's routed database and its whole sign-off run, flat timing, clock insertion, scan and
+drop checks on it, the hand-off views under `handoff/`, and the tag `v1.0.1`. Release 1.0 stays the release.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -108,6 +131,7 @@ gives.
 | `tb/` | reference model and self-checking testbench of the fabric |
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
 | `flow/` | OpenROAD-flow-scripts settings and hooks: `common/` (scan, layout pictures), `tile/`, `fabric/` |
+| `eco/` | the release 1.0.1 ECO on the released databases: its scripts, the limited views' generator, and the record of release 1.0's stage hashes |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations, locked limits, open items |
 | `scripts/`, `tests/` | the project's own checks and their test inputs |
 | `doc/` | specification, interface, design review, integration notes |
@@ -131,13 +155,20 @@ The project needs the tools of this machine: OpenROAD and OpenROAD-flow-scripts 
 | `make fabric-eco` | the top's ECO on its routed database in four rounds: repair at both corners, setup at the slow corner, RVT cells swapped to their LVT twins on paths near setup or slew limits (no wire changed), and repeaters off their nets' path placed again; the changed nets routed again, the final database and GDS |
 | `make views` | the hand-off views of both levels: GDS, LEF, Liberty for each corner, netlist, SPEF, and SDC for `func` and for `shift`, under `build/tile/views` and `build/fabric/views` |
 | `make reports`, `make reports-record` | timing and clock reports per level, mode and corner from the sign-off runs and the flat run, whole under `build/reports`, and a short excerpt in `runs/` |
-| `make signoff` | both levels from a clean checkout to their views, the sign-off command on each, then the project's own checks below |
+| `make signoff` | both levels from a clean checkout to their views, the sign-off command on each, then the project's own checks below, then release 1.0.1's part (`make eco-release`) |
 | `make scan-shift`, `make scan-shift-fabric` | a pattern through every scan chain of the routed tile and the routed fabric |
 | `make reset-four-state` | the four-state reset simulation in Icarus |
 | `make flat-timing`, `make clock-insertion` | setup and hold of the fabric flat with all eight tiles, and clock insertion and skew from `clk` to every tile flop, in both modes at both corners (`-j 4` runs the four sessions side by side) |
 | `make check-scan-exceptions` | the structure that the scan-port multicycles rest on, on the final layouts of both levels: chain inputs reach only scan inputs and the tiles' chain inputs, scan enables come from `scan_en`, chain outputs come from scan flops, and every tile chain pin is joined as in the RTL |
 | `make ir-placement` | the static drop at each tile placement, top and tile together, at 1.25 times the peak workload, with maps of the top's drop (tile placements outlined and labelled) and of the tile's own drop under `build/ir/maps` |
 | `make ir-own-cells` | the worst drop of the top's own cells, tile instances left out, from the voltage files of the top's sign-off run, against 1.2% |
-| `signoff run signoff/hvr_tile.toml`, `signoff run signoff/hvr_fabric.toml` | the sign-off of each level |
+| `make eco-tile-retime` | release 1.0.1: the released tile timed again over sweeps of input slew and output load and at the specification's pin limits, with the derivation table of the limits |
+| `make eco-tile-views` | the tile's Liberty views with those limits, under `build/fabric_eco/tile_views` |
+| `make tile-pins` | the slew at every input pin and the load at every output pin of the eight tiles at the top, with `scan_en` free, against the limits read from the tile's Liberty; the pins that the sign-off modes hold constant listed |
+| `make eco`, `make eco-views` | the release 1.0.1 ECO on the released top's final database (repeaters on every net over a tile pin's limit, only those nets routed), and its views, under `build/fabric_eco` |
+| `make handoff-views`, `make handoff-record` | the small hand-off views of release 1.0.1, each with a comment that names its writer, and their copy into `handoff/` |
+| `make eco-signoff`, `make eco-own-checks`, `make eco-release` | the ECO's sign-off configuration, the own checks on the corrected top, and both after the check that release 1.0's stage hashes and final databases are unchanged (`make check-release-hashes`) |
+| `make eco-electrical-fails` | the electrical check alone on release 1.0's top with the limited views, which must fail at tile 0's `scan_in` pins, and with a load limit below a released load, which must fail at that pin |
+| `signoff run signoff/hvr_tile.toml`, `signoff run signoff/hvr_fabric.toml`, `signoff run signoff/hvr_fabric_eco.toml` | the sign-off of each level, and of the top after the release 1.0.1 ECO |
 
 `build/` holds every result. It may be a link to a cache folder.
