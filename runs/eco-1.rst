@@ -142,6 +142,34 @@ pin, about 25 to 30 ps at the pin), and one BUFx2 beside each tile's ``rst_n`` p
 Its round stopped on the pin without an access point that release 1.0's first round also stopped on, and the
 round helper ended it, as it is meant to.
 
-On release 1.0's final database the same plan was made (85 repeaters on 24 nets; the session read setup
-+13.3 ps and hold +2.8 ps with both corners loaded before the edit). The round was still routing when this
-record was written; its result belongs to the next record.
+On release 1.0's final database (``make eco`` at commit 5dce590) the same plan was made: 85 repeaters on
+24 nets, sized to 24 BUFx2, 36 BUFx4 and 25 BUFx6f, with estimated slews of 22.3 to 99.6 ps at their loads.
+The session read setup +13.3 ps and hold +2.8 ps with both corners loaded before the edit. Only the new cells
+were legalized; 109 nets had their wires removed and were routed (the 24 nets' own wires and the 85 new
+nets), and the router passed the start of its first iteration, where the trial had stopped, with no pin
+without an access point::
+
+   [INFO FLW-0931] eco: 85 cells added or resized, 109 nets routed again
+   [INFO FLW-0936] eco: 109 nets without wires after global routing
+   [INFO DRT-0199]   Number of violations = 1367.
+   [INFO DRT-0199]   Number of violations = 43.
+   [INFO DRT-0199]   Number of violations = 22.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DPL-0001] Placed 63800 filler instances.
+
+The final report and GDS followed; ``build/fabric_eco/final.odb`` was written at 17:08 UTC. The top flow's own
+timing report on it (flow constraints with their hold margins, ``project/final_timing.txt``) reads exactly what
+it reads on release 1.0's final database: wns +142.6 ps, whs -10.5 ps on 299 endpoints against the flow's
+margins. On that database, ``signoff run signoff/hvr_fabric_eco.toml --only electrical,frozen -j 4 --out
+build/signoff/eco_electrical_after`` (at commit 5dce590, with the limited views):
+
+- electrical PASS, 13 of 13: no pin over its limit at any corner in either mode; the tiles' ``rst_n`` pins
+  read 19.0 ps at the typical corner and 14.4 ps at the fast (limit 75 ps); the worst kit pin 0.2864 ns at
+  the slow corner (limit 0.32).
+- frozen: ports, logic, clock_tree, placement, pins, pin_order and outline pass with 0 changes; cells_added
+  85, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 112. It failed on one item: the
+  configuration then excepted ``FILLER*``, and no filler changed (the refill put them back under the same
+  names and places), so the unused exception failed. The exception was taken out of the configuration.
+
+The whole run of the ECO configuration, its pin list, flat timing and the other checks on this database had
+not run when this record was written.

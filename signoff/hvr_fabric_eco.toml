@@ -23,12 +23,11 @@ lib = { slow = "$tile_views/hvr_tile_slow.lib", typical = "$tile_views/hvr_tile_
 
 # The ECO adds repeaters on the nets over a limit and routes only those nets. Every start cell keeps its
 # name, master and place, the clock tree stays as it is, and the ports, their shapes and order and the
-# outline stay.
+# outline stay. The round takes the filler cells out and fills the rows again; on the first run (eco-1) the
+# fillers came back under the same names and places, so no cell is excepted.
 [frozen]
 start = "build/fabric/final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["FILLER*"]
-reason = "the round takes the filler cells out so that the repeaters can be legalized, and fills the rows again afterwards; the new fillers take the free sites and the names that the filler placement gives them"
 
 # the ECO's own targets: no margin of release 1.0 given away (fabric-signoff-8), and no start cell resized
 # or moved
@@ -54,6 +53,10 @@ max = 0
 
 [[goal]]
 figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
 max = 0
 
 # the hand-off views of release 1.0.1, committed, against the ones just built (make handoff-views)

@@ -117,11 +117,14 @@ commit 64c83bc and after (records tile-retime-1 and eco-1):
   at 22.57 fF; the project's `make tile-pins` gives the same figures and also times the pins that sign-off's
   modes hold constant (eco-1).
 - The ECO (`make eco`, `eco/repeaters.tcl` with its own round helper, in which the router's stop on a pin
-  without an access point ends the round) plans 85 repeaters on the 24 nets over a limit; its sign-off
-  configuration is `signoff/hvr_fabric_eco.toml`.
+  without an access point ends the round) put 85 repeaters on the 24 nets over a limit, routed only those
+  nets (109 with the new ones; 0 violations after four passes) and wrote its final database. On it the ECO
+  configuration's electrical check passes 13 of 13, with every tile pin within its Liberty limit, and its
+  frozen check finds no start cell moved, removed or resized and the clock tree, ports and pins unchanged
+  (85 cells added, 112 nets routed again) (eco-1). The configuration is `signoff/hvr_fabric_eco.toml`.
 
-Not done yet: the ECO's routed database and its whole sign-off run, flat timing, clock insertion, scan and
-drop checks on it, the hand-off views under `handoff/`, and the tag `v1.0.1`. Release 1.0 stays the release.
+Not done yet: the ECO database's whole sign-off run, its pin list, flat timing, clock insertion, scan and
+drop checks, the hand-off views under `handoff/`, and the tag `v1.0.1`. Release 1.0 stays the release.
 
 ## Layout of the repository
 
