@@ -57,7 +57,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 .PHONY: eco-tile-views eco-tile-retime eco eco-views eco-signoff eco-own-checks eco-tile-pins-before \
   eco-tile-pins eco-flat-timing eco-scan-shift eco-scan-exceptions eco-ir-own-cells eco-ir-placement eco-release \
   eco-electrical-fails check-release-hashes check-release-hashes-fails release-hashes-record handoff-views \
-  handoff-record FORCE
+  handoff-record check-shield-tracks-fails FORCE
 
 # limited views: the Liberty of each corner with the limits, the LEF as it is
 $(ECO_STAMPS)/tile_views.hash: FORCE
@@ -137,7 +137,7 @@ $(ECO_STAGE1): $(ECO_STAMPS)/eco.hash
 # Second stage: release 1.0's setup and hold margins restored by new cells alone (eco/margin.tcl), in ps as
 # the session reads them with both corners loaded: setup to the goal of +13.3 ps with room, hold to the goal
 # of +3.1 ps, which this session reads 0.3 ps lower than sign-off (eco-1). The session times the new cells' nets
-# without wires, which read 5 ps better than sign-off after routing (eco-2). Then the final report and GDS.
+# without wires, which read 5 ps better than sign-off after routing (eco-2).
 ECO_SETUP_MARGIN_PS := 20
 ECO_HOLD_MARGIN_PS := 4
 ECO_SETUP_MOVES := buffer,split
@@ -153,7 +153,9 @@ $(ECO_STAMPS)/margin.hash: $(ECO_STAGE1) FORCE
 	  | cut -d ' ' -f 1; echo '$(ECO_MARGIN_SETTINGS)'; } | sha256sum >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 
-$(ECO_WORK)/final.odb: $(ECO_STAMPS)/margin.hash
+ECO_STAGE2 := $(ECO_WORK)/margin.odb
+
+$(ECO_STAGE2): $(ECO_STAMPS)/margin.hash
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=6_0_margin_extract \
 	  ECO_ODB=$(ECO_STAGE1) ECO_SPEF=$(ECO_RESULTS)/margin_start.spef >/dev/null
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/margin.tcl RUN_LOG_NAME_STEM=6_0_margin \
@@ -161,7 +163,44 @@ $(ECO_WORK)/final.odb: $(ECO_STAMPS)/margin.hash
 	  ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
 	  ECO_SETUP_MOVES=$(ECO_SETUP_MOVES) ECO_SPLIT_BUFFER=$(ECO_SPLIT_BUFFER) ECO_SPLIT_SPARE_PS=$(ECO_SPLIT_SPARE_PS) >/dev/null
 	grep -E 'FLW-09(3[016]|51|6[5-9]|7[01])' $(ECO_LOGS)/6_0_margin.log
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_WORK)/margin.sdc
+	cp $(ECO_RESULTS)/6_1_fill.odb $@
+
+# Third stage: release 1.0's neighbours of the clock trunk's wires, which the first stage's routing took away,
+# back as VSS wires on the same tracks (eco/shield_tracks.py chooses them, eco/shield.tcl draws them): every
+# released wire of another net within ECO_SHIELD_RANGE_UM of a trunk wire, parallel to it on its layer, that
+# the second stage's database no longer has. ECO_SHIELD_CLEARANCE_UM along the track from any other shape,
+# ECO_SHIELD_CUT_CLEARANCE_UM from any other cut at a via to VSS, pieces of at least ECO_SHIELD_MIN_UM.
+# Then the final report and GDS.
+ECO_SHIELD_NETS := clock_trunk_*
+ECO_SHIELD_RANGE_UM := 0.32
+ECO_SHIELD_CLEARANCE_UM := 0.1
+ECO_SHIELD_CUT_CLEARANCE_UM := 0.1
+ECO_SHIELD_MIN_UM := 1.0
+ECO_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+ECO_SHIELD_SETTINGS = nets=$(ECO_SHIELD_NETS) range=$(ECO_SHIELD_RANGE_UM) clearance=$(ECO_SHIELD_CLEARANCE_UM) \
+  cut=$(ECO_SHIELD_CUT_CLEARANCE_UM) min=$(ECO_SHIELD_MIN_UM)
+ECO_SHIELD_INPUTS = $(ECO_STAGE2) $(ECO_START_ODB) $(ECO_TECH_LEF) eco/shield_tracks.py eco/shield.tcl eco/write_def.tcl
+
+$(ECO_STAMPS)/shield.hash: $(ECO_STAGE2) FORCE
+	@for file in $(ECO_SHIELD_INPUTS); do test -f $$file || { echo "$@: missing input $$file"; exit 1; }; done
+	@{ sha256sum $(ECO_SHIELD_INPUTS) | cut -d ' ' -f 1; echo '$(ECO_SHIELD_SETTINGS)'; } | sha256sum >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+
+$(ECO_WORK)/final.odb: $(ECO_STAMPS)/shield.hash
+	mkdir -p $(ECO_REPORTS)
+	ECO_ODB=$(ECO_START_ODB) ECO_DEF=$(ECO_WORK)/start.def $(FABRIC_OPENROAD) eco/write_def.tcl >/dev/null
+	ECO_ODB=$(ECO_STAGE2) ECO_DEF=$(ECO_WORK)/margin.def $(FABRIC_OPENROAD) eco/write_def.tcl >/dev/null
+	python3 eco/shield_tracks.py $(ECO_WORK)/start.def $(ECO_WORK)/margin.def $(ECO_WORK)/shields.txt \
+	  --tech-lef $(ECO_TECH_LEF) --nets '$(ECO_SHIELD_NETS)' --range $(ECO_SHIELD_RANGE_UM) \
+	  --clearance $(ECO_SHIELD_CLEARANCE_UM) --cut-clearance $(ECO_SHIELD_CUT_CLEARANCE_UM) \
+	  --min-length $(ECO_SHIELD_MIN_UM) >$(ECO_REPORTS)/shields.txt
+	cat $(ECO_REPORTS)/shields.txt
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/shield.tcl RUN_LOG_NAME_STEM=6_0_shield \
+	  ECO_ODB=$(ECO_STAGE2) ECO_SHIELDS=$(ECO_WORK)/shields.txt >/dev/null
+	grep -E 'FLW-098[0-4]' $(ECO_LOGS)/6_0_shield.log
+	cp $(ECO_WORK)/margin.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_WORK)/margin.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) ADDITIONAL_GDS=$(ECO_TILE_GDS) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_WORK)/final.gds
 	cp $(ECO_RESULTS)/6_final.odb $@
@@ -243,6 +282,28 @@ check-release-hashes-fails:
 	grep -Fx 'release hashes: FAIL' $(ECO_WORK)/release_hashes_fails.txt
 
 CHECK_FAILURE_TARGETS += check-release-hashes-fails
+
+# The shield chooser on two small cases against the kit's tech LEF: a released neighbour taken away comes back
+# on its track, cut round another net's wire with the clearance and joined to both VSS stripes; a trunk wire
+# that the ECO moved must fail.
+SHIELD_CASE_ARGS = --tech-lef $(ECO_TECH_LEF) --nets 'clock_trunk_*' --range 0.32 --clearance 0.1 --cut-clearance 0.1 \
+  --min-length 1.0
+
+check-shield-tracks-fails:
+	mkdir -p $(ECO_WORK)
+	python3 eco/shield_tracks.py tests/cases/shield_start.def tests/cases/shield_eco.def $(ECO_WORK)/shield_case.txt \
+	  $(SHIELD_CASE_ARGS)
+	grep -Fx 'wire M6 2000 9472 6884 9504 clock_trunk_root_output' $(ECO_WORK)/shield_case.txt
+	grep -Fx 'wire M6 8116 9472 15000 9504 clock_trunk_root_output' $(ECO_WORK)/shield_case.txt
+	grep -Fx 'via VIA56 5000 9488' $(ECO_WORK)/shield_case.txt
+	grep -Fx 'via VIA56 10000 9488' $(ECO_WORK)/shield_case.txt
+	test $$(grep -c '^wire\|^via' $(ECO_WORK)/shield_case.txt) -eq 4
+	! python3 eco/shield_tracks.py tests/cases/shield_start.def tests/cases/shield_eco_trunk_moved.def \
+	  $(ECO_WORK)/shield_case_moved.txt $(SHIELD_CASE_ARGS) >$(ECO_WORK)/shield_case_moved.log 2>&1
+	grep -Fx 'FAIL trunk wire changed by the ECO: clock_trunk_root_output M6 9680 2000-15000' \
+	  $(ECO_WORK)/shield_case_moved.log
+
+CHECK_FAILURE_TARGETS += check-shield-tracks-fails
 
 # writes the record from a build of release 1.0 (the tag v1.0), before the ECO's stages run
 release-hashes-record:

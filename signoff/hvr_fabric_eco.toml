@@ -21,10 +21,12 @@ lef = "$tile_views/hvr_tile.lef"
 gds = "build/tile/final.gds"
 lib = { slow = "$tile_views/hvr_tile_slow.lib", typical = "$tile_views/hvr_tile_typical.lib", fast = "$tile_views/hvr_tile_fast.lib" }
 
-# The ECO adds repeaters on the nets over a limit and routes only those nets. Every start cell keeps its
-# name, master and place, the clock tree stays as it is, and the ports, their shapes and order and the
-# outline stay. The round takes the filler cells out and fills the rows again; on the first run (eco-1) the
-# fillers came back under the same names and places, so no cell is excepted.
+# The ECO adds repeaters on the nets over a limit and routes only those nets, adds buffers that win back
+# release 1.0's margins, and puts VSS wires beside the clock trunk where its released neighbours were taken
+# away (no cell and no signal net). Every start cell keeps its name, master and place, the clock tree stays
+# as it is, and the ports, their shapes and order and the outline stay. The round takes the filler cells out
+# and fills the rows again; on the first run (eco-1) the fillers came back under the same names and places,
+# so no cell is excepted.
 [frozen]
 start = "build/fabric/final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
