@@ -14,7 +14,8 @@ candidate: that track over the span that the two wires share. Candidates on one 
 candidate is cut back wherever the ECO database has any shape on that layer closer than the layer's spacing
 across the track, with --clearance um along it, and pieces shorter than --min-length um are dropped. Each
 piece is joined to VSS by the kit's via at every crossing with a VSS special wire on the layer below or
-above, where no other cut of that via layer lies within --cut-clearance um; a piece without a via is dropped.
+above, where no other cut of that via layer, the database's or one that this run has placed, lies within
+--cut-clearance um, at most one via every --via-pitch um along the piece; a piece without a via is dropped.
 
 Writes one line a shape to OUT ("wire LAYER X1 Y1 X2 Y2 NET" with NET the trunk net beside it, "via NAME X
 Y"), database units, and a report on standard output. Exits 1 if a trunk wire of START is missing from ECO
@@ -170,6 +171,13 @@ class Design:
                 self.add_shape(layer, box, name, special)
 
 
+def crowded(cut, cuts, clearance):
+    """whether a cut box comes within clearance of any of the boxes (x1, y1, x2, y2, net)"""
+    return any(bx1 < cut[2] + clearance and bx2 > cut[0] - clearance and
+               by1 < cut[3] + clearance and by2 > cut[1] - clearance
+               for bx1, by1, bx2, by2, _ in cuts)
+
+
 def subtract(intervals, cut):
     out = []
     for lo, hi in intervals:
@@ -204,6 +212,7 @@ def main():
     ap.add_argument("--clearance", type=float, required=True)
     ap.add_argument("--cut-clearance", type=float, required=True)
     ap.add_argument("--min-length", type=float, required=True)
+    ap.add_argument("--via-pitch", type=float, required=True)
     ap.add_argument("--supply", default="VSS")
     args = ap.parse_args()
 
@@ -251,6 +260,8 @@ def main():
         cuts = [l for l in boxes if l not in layers]
         if len(metals) == 2 and len(cuts) == 1:
             cut_of[tuple(metals)] = (name, cuts[0])
+    via_pitch = round(args.via_pitch * dbu)
+    placed = {}
     lines, report = [], []
     for (layer, horizontal, track), cand in sorted(candidates.items()):
         width, spacing, wide_spacing = layers[layer]
@@ -268,7 +279,7 @@ def main():
         pieces = [p for p in pieces if p[1] - p[0] >= min_length]
         beside = sorted(cand["beside"])
         for lo, hi in pieces:
-            vias = []
+            crossings = []
             index = order.index(layer)
             for neighbour in (order[index - 1] if index else None, order[index + 1] if index + 1 < len(order) else None):
                 pair = tuple(sorted((layer, neighbour), key=order.index)) if neighbour else None
@@ -299,11 +310,21 @@ def main():
                     if not horizontal and not (lo <= y + own[1] and y + own[3] <= hi):
                         continue
                     c = boxes[cut_layer]
-                    crowded = any(bx1 < x + c[2] + cut_clearance and bx2 > x + c[0] - cut_clearance and
-                                  by1 < y + c[3] + cut_clearance and by2 > y + c[1] - cut_clearance
-                                  for bx1, by1, bx2, by2, _ in near_cuts)
-                    if not crowded:
-                        vias.append((via, x, y))
+                    cut = (x + c[0], y + c[1], x + c[2], y + c[3])
+                    if not crowded(cut, near_cuts, cut_clearance):
+                        crossings.append((x if horizontal else y, via, x, y, cut_layer, cut))
+            # along the piece, a via at most every --via-pitch um, none near a cut that this run has placed
+            # (two shields on neighbouring tracks would otherwise put their cuts side by side at a stripe)
+            vias = []
+            last = None
+            for along, via, x, y, cut_layer, cut in sorted(crossings):
+                if last is not None and along - last < via_pitch:
+                    continue
+                if crowded(cut, placed.get(cut_layer, []), cut_clearance):
+                    continue
+                vias.append((via, x, y))
+                placed.setdefault(cut_layer, []).append(cut + ("shield",))
+                last = along
             if not vias:
                 report.append("dropped %s %s %.3f %.3f-%.3f um: no via to %s" % (
                     layer, "y" if horizontal else "x", track / dbu, lo / dbu, hi / dbu, args.supply))

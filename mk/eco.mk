@@ -170,16 +170,17 @@ $(ECO_STAGE2): $(ECO_STAMPS)/margin.hash
 # back as VSS wires on the same tracks (eco/shield_tracks.py chooses them, eco/shield.tcl draws them): every
 # released wire of another net within ECO_SHIELD_RANGE_UM of a trunk wire, parallel to it on its layer, that
 # the second stage's database no longer has. ECO_SHIELD_CLEARANCE_UM along the track from any other shape,
-# ECO_SHIELD_CUT_CLEARANCE_UM from any other cut at a via to VSS, pieces of at least ECO_SHIELD_MIN_UM.
-# Then the final report and GDS.
+# ECO_SHIELD_CUT_CLEARANCE_UM from any other cut at a via to VSS, a via at most every ECO_SHIELD_VIA_PITCH_UM,
+# pieces of at least ECO_SHIELD_MIN_UM. Then the final report and GDS.
 ECO_SHIELD_NETS := clock_trunk_*
 ECO_SHIELD_RANGE_UM := 0.32
 ECO_SHIELD_CLEARANCE_UM := 0.1
 ECO_SHIELD_CUT_CLEARANCE_UM := 0.1
 ECO_SHIELD_MIN_UM := 1.0
+ECO_SHIELD_VIA_PITCH_UM := 10
 ECO_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 ECO_SHIELD_SETTINGS = nets=$(ECO_SHIELD_NETS) range=$(ECO_SHIELD_RANGE_UM) clearance=$(ECO_SHIELD_CLEARANCE_UM) \
-  cut=$(ECO_SHIELD_CUT_CLEARANCE_UM) min=$(ECO_SHIELD_MIN_UM)
+  cut=$(ECO_SHIELD_CUT_CLEARANCE_UM) min=$(ECO_SHIELD_MIN_UM) via_pitch=$(ECO_SHIELD_VIA_PITCH_UM)
 ECO_SHIELD_INPUTS = $(ECO_STAGE2) $(ECO_START_ODB) $(ECO_TECH_LEF) eco/shield_tracks.py eco/shield.tcl eco/write_def.tcl
 
 $(ECO_STAMPS)/shield.hash: $(ECO_STAGE2) FORCE
@@ -194,7 +195,7 @@ $(ECO_WORK)/final.odb: $(ECO_STAMPS)/shield.hash
 	python3 eco/shield_tracks.py $(ECO_WORK)/start.def $(ECO_WORK)/margin.def $(ECO_WORK)/shields.txt \
 	  --tech-lef $(ECO_TECH_LEF) --nets '$(ECO_SHIELD_NETS)' --range $(ECO_SHIELD_RANGE_UM) \
 	  --clearance $(ECO_SHIELD_CLEARANCE_UM) --cut-clearance $(ECO_SHIELD_CUT_CLEARANCE_UM) \
-	  --min-length $(ECO_SHIELD_MIN_UM) >$(ECO_REPORTS)/shields.txt
+	  --min-length $(ECO_SHIELD_MIN_UM) --via-pitch $(ECO_SHIELD_VIA_PITCH_UM) >$(ECO_REPORTS)/shields.txt
 	cat $(ECO_REPORTS)/shields.txt
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/shield.tcl RUN_LOG_NAME_STEM=6_0_shield \
 	  ECO_ODB=$(ECO_STAGE2) ECO_SHIELDS=$(ECO_WORK)/shields.txt >/dev/null
@@ -283,21 +284,23 @@ check-release-hashes-fails:
 
 CHECK_FAILURE_TARGETS += check-release-hashes-fails
 
-# The shield chooser on two small cases against the kit's tech LEF: a released neighbour taken away comes back
-# on its track, cut round another net's wire with the clearance and joined to both VSS stripes; a trunk wire
-# that the ECO moved must fail.
+# The shield chooser on two small cases against the kit's tech LEF: two released neighbours taken away come
+# back on their tracks, the nearer one cut round another net's wire with the clearance; the two shields do
+# not put their cuts side by side at a VSS stripe, so the nearer one's western piece, with no free stripe
+# left, is dropped. A trunk wire that the ECO moved must fail.
 SHIELD_CASE_ARGS = --tech-lef $(ECO_TECH_LEF) --nets 'clock_trunk_*' --range 0.32 --clearance 0.1 --cut-clearance 0.1 \
-  --min-length 1.0
+  --min-length 1.0 --via-pitch 10
 
 check-shield-tracks-fails:
 	mkdir -p $(ECO_WORK)
 	python3 eco/shield_tracks.py tests/cases/shield_start.def tests/cases/shield_eco.def $(ECO_WORK)/shield_case.txt \
-	  $(SHIELD_CASE_ARGS)
-	grep -Fx 'wire M6 2000 9472 6884 9504 clock_trunk_root_output' $(ECO_WORK)/shield_case.txt
+	  $(SHIELD_CASE_ARGS) >$(ECO_WORK)/shield_case.log
+	grep -Fx 'wire M6 2000 9408 15000 9440 clock_trunk_root_output' $(ECO_WORK)/shield_case.txt
+	grep -Fx 'via VIA56 5000 9424' $(ECO_WORK)/shield_case.txt
 	grep -Fx 'wire M6 8116 9472 15000 9504 clock_trunk_root_output' $(ECO_WORK)/shield_case.txt
-	grep -Fx 'via VIA56 5000 9488' $(ECO_WORK)/shield_case.txt
 	grep -Fx 'via VIA56 10000 9488' $(ECO_WORK)/shield_case.txt
 	test $$(grep -c '^wire\|^via' $(ECO_WORK)/shield_case.txt) -eq 4
+	grep -Fx 'dropped M6 y 9.488 2.000-6.884 um: no via to VSS' $(ECO_WORK)/shield_case.log
 	! python3 eco/shield_tracks.py tests/cases/shield_start.def tests/cases/shield_eco_trunk_moved.def \
 	  $(ECO_WORK)/shield_case_moved.txt $(SHIELD_CASE_ARGS) >$(ECO_WORK)/shield_case_moved.log 2>&1
 	grep -Fx 'FAIL trunk wire changed by the ECO: clock_trunk_root_output M6 9680 2000-15000' \
