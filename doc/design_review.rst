@@ -286,4 +286,10 @@ failed hold at the fast corner by 4.2 ps and flat timing by 4.6 ps. The nets nea
 tracks (a spacing rule on M4 to M7), and a second stage of the ECO adds cells to win back the 2.2 ps of setup
 and 0.2 ps of hold that the removal of the released ``scan_in`` wires beside the trunk's west branch costs in
 extraction (``eco/margin.tcl``). Neither the frozen check nor the electrical check can see such a change:
-only timing the corrected top whole, at sign-off and flat, showed it.
+only timing the corrected top whole, at sign-off and flat, showed it. The same loss clocked the trunk's west
+half 1 to 3 ps later and failed the ECO's clock skew and port skew goals by 1.7 and 1.0 ps (eco-signoff-3).
+A third stage puts VSS wires on the tracks where release 1.0's wires ran beside the trunk
+(``eco/shield_tracks.py``, ``eco/shield.tcl``); the trunk's nets then load as in release 1.0 and every goal
+passes (eco-signoff-5, eco-3). Its first database failed drc where two of those wires, on neighbouring
+tracks, took vias at the same VSS stripe (eco-signoff-4); the chooser now keeps its own cuts apart, and its
+test case has two neighbouring wires.

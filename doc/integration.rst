@@ -661,12 +661,12 @@ The README (Status) gives the state of sign-off and every open item. For integra
   and each tile's ``rst_n`` pin, on a net that also feeds nine cells of the strip, saw 103.5 to 138.9 ps
   against 75 ps (eco-1). The release 1.0.1 ECO puts 85 repeaters on those 24 nets: tile 0's ``scan_in`` pins
   now see at most 31.0 ps (slow) and 15.0 ps (fast), the ``rst_n`` pins at most 29.3 and 14.8 ps, and every
-  other tile pin is as in release 1.0 (``make eco-tile-pins``, eco-2). Sign-off's electrical check with the
-  limited tile views passes 13 of 13 on the corrected top (eco-signoff-3). Release 1.0.1 is not yet released:
-  that sign-off fails two of the ECO's own goals, the top's clock skew (106.2 ps against 104.5) and port skew
-  (26.0 ps against 25.0), and the trunk's spread at the tile clock pins is 30.8 ps against the 30 ps that the
-  specification allows (release 1.0: 28.9), from the trunk's west branch (eco-2). Integrate release 1.0 with
-  its known pin violations, or release 1.0.1's database with these figures, until that is settled.
+  other tile pin is as in release 1.0 (``make eco-tile-pins``, eco-2 and eco-3). Sign-off's electrical check with the
+  limited tile views passes 13 of 13 on the corrected top, whose sign-off ends OPEN on the IR row alone with
+  every goal of the ECO met (eco-signoff-5): the top's clock skew 103.5 ps and port skew 24.5 ps against
+  release 1.0's 104.5 and 25.0, setup +21.5 ps and hold +4.0 ps against +13.3 and +3.1, and the trunk's
+  spread at the tile clock pins 28.0 ps against 28.9 (eco-3). Release 1.0.1 (tag ``v1.0.1``) is the one to
+  integrate; its hand-off views are under ``handoff/``.
 - Coming pin change: at the next floorplan of the top, ``scan_in[15:0]`` move to the west end of the south
   edge beneath tile 0 and ``scan_out[15:0]`` to the east end beneath tile 7 (specification, Floorplan).
   ``scan_in[16]`` and ``scan_out[16]`` stay beside chain 16's flops at the middle of the strip.
@@ -674,6 +674,9 @@ The README (Status) gives the state of sign-off and every open item. For integra
   ``tables.key_applied[5]``, tile-signoff-9), the top has +3.1 ps on a staging word's copy between contexts
   (fabric-signoff-8), and flat timing has +1.3 ps inside tile 1 (flat-3). Setup at the slow corner has
   +6.1 ps in the tile and +13.3 ps at the top.
-- The trunk's arrival at the tile clock pins spreads over 28.9 ps at the slow corner, against the 30 ps that
-  the specification allows between tile pins (reports-fabric-signoff-8). Each stage's clock must match the
+- The trunk's arrival at the tile clock pins spreads over 28.9 ps at the slow corner in release 1.0 and 28.0 ps
+  in release 1.0.1, against the 30 ps that the specification allows between tile pins
+  (reports-fabric-signoff-8, eco-3). Release 1.0.1's top has VSS wires beside the trunk in the strip where
+  release 1.0 had signal wires (eco-3); a later change near the trunk must keep its neighbours as they are
+  or time the trunk again. Each stage's clock must match the
   insertion of its own tile, as described under Insertion at the key and result ports.

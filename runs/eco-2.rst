@@ -1,5 +1,5 @@
 Release 1.0.1 ECO, second session (eco-2)
-========================================
+=========================================
 
 The build folder of eco-1 was still there: release 1.0's final databases (tile 76fb003b40efc74f, top
 da44311dbd5d3fb7) and the first ECO database (``build/fabric_eco/final.odb``, sha256 872de660dd5a2a34, written
@@ -15,7 +15,7 @@ build folder by its absolute path, which a clone elsewhere would not rebuild equ
 again on the second ECO database below and committed with it (c513990).
 
 The ``ir`` row tried again (ir-retry-1)
---------------------------------------
+---------------------------------------
 
 ``signoff run signoff/hvr_fabric.toml --only ir -j 4 --out build/signoff/fabric_ir_retry`` with signoff 1.6d
 on release 1.0's top read the same figures as fabric-signoff-8: VDD 3.9506% (27.7 mV at
@@ -364,6 +364,7 @@ Still open
   ``clock_trunk_repeater_0_output``'s M6 run back a neighbour at the distance that the released ``scan_in``
   wire had (a grounded shield, joined to the grid, or one of the new chain nets routed on that track), then
   the ECO configuration whole again. Neither was tried here.
+  (Done in eco-3: VSS wires on the released neighbours' tracks; eco-signoff-5 passes every goal.)
 - The margin stage's log prints "-893.0 ps" of setup after the split, before the timer has updated; the
   figure is wrong and the line is left as the session wrote it.
 - ``make reports`` does not take the ECO configuration's sign-off folder.

@@ -635,3 +635,82 @@ the fast corner, both in ps. Records of single runs are the other pages in this 
      - 0
      - not judged
      - not measured
+   * - probe-shield-1
+     - 2a61854
+     - fabric
+     - four VSS wires drawn by an uncommitted probe script beside ``clock_trunk_repeater_0_output`` on eco-2's database,
+       ``--only slack,clocks,goals``: clock skew 103.0 ps, port skew 24.4 ps; the net's load back to 13.85 fF (eco-3)
+     - +21.5
+     - 0
+     - +4.0
+     - 0
+     - not judged
+     - 7,117 (cells)
+   * - probe-shield-2
+     - 0034c43
+     - fabric
+     - the third stage's first database (13 VSS wires, 188 vias), ``--only slack,clocks``: clock skew
+       103.5 ps, port skew 24.5 ps (eco-3)
+     - +21.5
+     - 0
+     - +4.0
+     - 0
+     - not judged
+     - 7,117 (cells)
+   * - eco-signoff-4
+     - 0034c43
+     - fabric
+     - ECO configuration whole on the third stage's first database: SIGNOFF FAIL on drc, three V5 and V6
+       cut spacing markers where two shields on neighbouring tracks took vias at the same VSS stripe; goals 9 of 9,
+       open on ir (tool:) (eco-3)
+     - +21.5
+     - 0
+     - +4.0
+     - 0
+     - 3
+     - 7,117 (cells)
+   * - eco-signoff-5
+     - bd1a6a5
+     - fabric
+     - ECO configuration whole on the final ECO database (three stages): SIGNOFF OPEN, 30 passed, open
+       on ir alone (tool:); goals 9 of 9 (clock skew 103.5 ps, port skew 24.5 ps against 104.5 and 25.0); electrical
+       13 of 13 at the tile's Liberty limits; frozen pass (115 cells added, no cell moved, resized or removed) (eco-3)
+     - +21.5
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 7,117 (cells)
+   * - flat-7
+     - bd1a6a5
+     - fabric and tile
+     - flat timing and clock insertion on the final ECO database: PASS, insertion 485.9 to 558.6 ps, skew
+       72.6 ps (slow); trunk spread at the tile clock pins 28.0 ps (eco-3)
+     - +21.5
+     - 0
+     - +1.3
+     - 0
+     - not judged
+     - not measured
+   * - ir-placement-6
+     - bd1a6a5
+     - fabric and tile
+     - static drop at each tile placement on the final ECO database at 1.25 times the workload: PASS, worst
+       2.68% (tile 0, VSS), equal to ir-placement-4 (eco-3)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not judged
+     - not measured
+   * - drc-draws-1
+     - bd1a6a5
+     - fabric
+     - ``--only drc --seed 2`` and ``--seed 3`` on the final ECO database: PASS in both draws of 195 windows, no
+       marker outside the stock-class rules (eco-3)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - not measured

@@ -30,7 +30,7 @@ hvr_fabric_eco,hold_slack_ns,0.00401
 hvr_fabric_eco,max_delays_ns,10.8333
 hvr_fabric_eco,multicycles,23
 hvr_fabric_eco,period_ns,0.8333
-hvr_fabric_eco,power_mw,258.419
+hvr_fabric_eco,power_mw,258.418
 hvr_fabric_eco,setup_slack_ns,0.021539
 hvr_fabric_eco,synth_cells,27250
 hvr_fabric_eco,timed_endpoints,59500

@@ -18,11 +18,10 @@ Figures come from the runs named, each recorded in `runs/` with its commit. "Til
 is the same in all eight placements. The tile at the present RTL (commit 5786d50) is signed off: tile-signoff-9,
 SIGNOFF PASS at commit 7eaca2c. The top is not signed off. Its whole sign-off on its final database,
 fabric-signoff-8 at commit bd124f0, ends SIGNOFF OPEN with 28 checks passed and one open row, the static IR drop,
-whose cause lies in the sign-off command's model of the tiles (see Status). Release 1.0.1, in progress, corrects
-the top by an ECO; the ECO's own configuration on the corrected top, eco-signoff-3 at commit 814c7ed, ends
-SIGNOFF FAIL on two of its own goals, the top's clock skew and port skew, each 1 to 2 ps worse than release
-1.0's, and OPEN on the same ir row (see Release). Every other target below is met on the final databases of
-both levels, except the trunk's spread at the tile clock pins on release 1.0.1's top.
+whose cause lies in the sign-off command's model of the tiles (see Status). Release 1.0.1 corrects the top by an
+ECO; the ECO's own configuration on the corrected top, eco-signoff-5 at commit bd1a6a5, ends SIGNOFF OPEN with
+30 checks passed and the same ir row open alone, every goal of the ECO met (see Release). Every other target
+below is met on the final databases of both levels.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -36,15 +35,15 @@ both levels, except the trunk's spread at the tile clock pins on release 1.0.1's
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile-signoff-9, 7eaca2c |
 | Static IR drop of the tile at the peak workload | 1.2% per rail | 0.91% (6.35 mV, VSS) | tile-signoff-9 |
 | Clock inside the tile, slow corner | 280 ps insertion, 40 ps skew | 177.7 to 228.6 ps, skew 50.9 ps (flow's report); sign-off's mean arrival 239.4 ps, clock skew 39.9 ps | tile-signoff-9 |
-| Tile pins of the top's trunk, slow corner | 30 ps between pins | 28.9 ps between the earliest and latest tile clock pin (tiles 0 to 3 later than tiles 4 to 7); not met in release 1.0.1: 30.8 ps | reports-fabric-signoff-8, aa1a370; eco-2, 814c7ed |
-| Top setup and hold, both modes, slow and fast corners | no negative slack | setup +13.3 ps (func, SS), hold +3.1 ps (FF), extracted, 5% OCV; release 1.0.1: setup +21.5 ps, hold +4.0 ps | fabric-signoff-8, bd124f0; eco-signoff-3, 814c7ed |
-| Top routing, DRC, LVS, slew and load | no violation | 0 router violations after the route and each ECO round, DRC 0, LVS pass, electrical 13 of 13 (the tile's input pins are not judged by sign-off's slew check; see Status) | fabric-route-4, fabric-signoff-8 |
-| Slew at the tiles' data pins and load at their outputs, at the top | the specification's limits: `rst_n` 75 ps, `cfg_*` 200 ps, other inputs 300 ps, outputs 40 fF | met in release 1.0.1: worst `scan_in` 31.0 ps, `rst_n` 29.3 ps, `cfg_*` 145.2 ps, `scan_en` 84.0 ps (with `scan_en` free), other inputs 36.1 ps (slow); outputs at most 22.57 fF; sign-off's electrical check judges them at the Liberty's limits, 13 of 13. Not met in release 1.0: tile 0's `scan_in` pins up to 1,132.1 ps, every `rst_n` 103.5 to 138.9 ps | eco-2 and eco-signoff-3, 814c7ed; eco-1 |
-| Top sign-off | SIGNOFF PASS | not met: SIGNOFF OPEN, open only on ir (a `tool:` row), in release 1.0 (28 checks passed); release 1.0.1's ECO configuration SIGNOFF FAIL, 29 passed, failed on two of the ECO's own goals (clock skew 106.2 ps and port skew 26.0 ps against release 1.0's 104.5 and 25.0), open on ir | fabric-signoff-8, bd124f0; eco-signoff-3, 814c7ed |
-| Clock insertion and skew from `clk` to every tile flop, both modes | 595 ps, 100 ps | PASS: slow 486.5 to 560.1 ps, skew 73.6 ps; fast 297.0 to 354.5 ps, skew 57.5 ps; release 1.0.1: slow 485.8 to 561.3 ps, skew 75.5 ps (1.2 and 1.9 ps worse, see Release); fast 296.6 to 353.0 ps, skew 56.4 ps | flat-3, bd124f0; flat-6, 814c7ed |
-| Flat setup and hold of the fabric with eight routed tiles | no negative slack | PASS: setup +12.4 ps (func, slow), hold +1.3 ps (fast, inside tile 1), both modes; release 1.0.1: setup +21.5 ps, hold +1.3 ps | flat-3, bd124f0; flat-6, 814c7ed |
-| Static IR drop at each tile placement, top and tile together, at 1.25 times the peak workload | 3% per rail | 2.49% to 2.68% (worst tile 0, VSS) on the final databases, maps in `runs/`; release 1.0.1 the same | ir-placement-4, bd124f0; ir-placement-5, 814c7ed |
-| Static IR drop of the top at the peak workload (sign-off) | 1.2% per rail | 3.95% VDD, 2.09% VSS at the tile instances, where the analysis draws each tile's whole current (open, `tool:` row, read again with signoff 1.6d in ir-retry-1); the top's own cells 1.133% VDD, 1.190% VSS (`make ir-own-cells`); release 1.0.1 the same | fabric-signoff-8, bd124f0; eco-signoff-3, 814c7ed |
+| Tile pins of the top's trunk, slow corner | 30 ps between pins | 28.9 ps between the earliest and latest tile clock pin (tiles 0 to 3 later than tiles 4 to 7); release 1.0.1: 28.0 ps | reports-fabric-signoff-8, aa1a370; eco-3, bd1a6a5 |
+| Top setup and hold, both modes, slow and fast corners | no negative slack | setup +13.3 ps (func, SS), hold +3.1 ps (FF), extracted, 5% OCV; release 1.0.1: setup +21.5 ps, hold +4.0 ps | fabric-signoff-8, bd124f0; eco-signoff-5, bd1a6a5 |
+| Top routing, DRC, LVS, slew and load | no violation | 0 router violations after the route and each ECO round, DRC 0, LVS pass, electrical 13 of 13 (the tile's input pins are not judged by sign-off's slew check; see Status); release 1.0.1 the same, with the tile's pins judged | fabric-route-4, fabric-signoff-8; eco-signoff-5, bd1a6a5 |
+| Slew at the tiles' data pins and load at their outputs, at the top | the specification's limits: `rst_n` 75 ps, `cfg_*` 200 ps, other inputs 300 ps, outputs 40 fF | met in release 1.0.1: worst `scan_in` 31.0 ps, `rst_n` 29.3 ps, `cfg_*` 145.2 ps, `scan_en` 84.0 ps (with `scan_en` free), other inputs 36.1 ps (slow); outputs at most 22.57 fF; sign-off's electrical check judges them at the Liberty's limits, 13 of 13. Not met in release 1.0: tile 0's `scan_in` pins up to 1,132.1 ps, every `rst_n` 103.5 to 138.9 ps | eco-3 and eco-signoff-5, bd1a6a5; eco-1 |
+| Top sign-off | SIGNOFF PASS | not met: SIGNOFF OPEN, open only on ir (a `tool:` row), in release 1.0 (28 checks passed) and in release 1.0.1's ECO configuration (30 passed, every goal met: clock skew 103.5 ps and port skew 24.5 ps against release 1.0's 104.5 and 25.0) | fabric-signoff-8, bd124f0; eco-signoff-5, bd1a6a5 |
+| Clock insertion and skew from `clk` to every tile flop, both modes | 595 ps, 100 ps | PASS: slow 486.5 to 560.1 ps, skew 73.6 ps; fast 297.0 to 354.5 ps, skew 57.5 ps; release 1.0.1: slow 485.9 to 558.6 ps, skew 72.6 ps; fast 296.6 to 351.2 ps, skew 54.6 ps | flat-3, bd124f0; flat-7, bd1a6a5 |
+| Flat setup and hold of the fabric with eight routed tiles | no negative slack | PASS: setup +12.4 ps (func, slow), hold +1.3 ps (fast, inside tile 1), both modes; release 1.0.1: setup +21.5 ps, hold +1.3 ps | flat-3, bd124f0; flat-7, bd1a6a5 |
+| Static IR drop at each tile placement, top and tile together, at 1.25 times the peak workload | 3% per rail | 2.49% to 2.68% (worst tile 0, VSS) on the final databases, maps in `runs/`; release 1.0.1 the same | ir-placement-4, bd124f0; ir-placement-6, bd1a6a5 |
+| Static IR drop of the top at the peak workload (sign-off) | 1.2% per rail | 3.95% VDD, 2.09% VSS at the tile instances, where the analysis draws each tile's whole current (open, `tool:` row, read again with signoff 1.6d in ir-retry-1); the top's own cells 1.133% VDD, 1.190% VSS (`make ir-own-cells`); release 1.0.1 the same | fabric-signoff-8, bd124f0; eco-signoff-5, bd1a6a5 |
 | Static IR drop of the top at the tiles' feed points, 1.0 times the workload | 1.2% per rail | 1.11% VDD, 1.00% VSS (floorplan, top's own cells not drawing) | fabric-grid-probe-1, 776f2d7 |
 | Tile routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass | tile-signoff-9 |
 | Scan shift through every chain | every chain shifts its traced length | tile 16 chains of 439 to 440 flops; fabric 17 chains of 100 to 4,205 flops (67,283 scan flops); both final databases | make scan-shift, make scan-shift-fabric, fabric-signoff-8 |
@@ -85,14 +84,9 @@ Open:
 - Release 1.0 hands off the top with tile pins over their limits: the 16 `scan_in` pins of tile 0 reach
   1,132.1 ps of slew at the slow corner (limit 300 ps) over about 450 um of unbuffered wire from the ports at
   the middle of the south edge, and the `rst_n` pins of all eight tiles 103.5 to 138.9 ps (limit 75 ps)
-  (eco-1). Repaired on release 1.0.1's corrected top (Release): every tile pin within its limit, judged by
-  sign-off at the tile's Liberty limits and by `make tile-pins` with `scan_en` free. Release 1.0.1 is not yet
-  released: its sign-off fails two of the ECO's own goals, the top's clock skew (106.2 ps against release
-  1.0's 104.5) and port skew (26.0 ps against 25.0) (eco-signoff-3).
-- Release 1.0.1's corrected top spreads the trunk's arrival at the tile clock pins over 30.8 ps at the slow
-  corner, 0.8 ps over the specification's 30 ps (release 1.0: 28.9 ps). The ECO may not change the clock tree;
-  the change comes from the wires that the ECO took away from beside the trunk's west branch and the
-  extracted load that this moved (eco-2). Flat timing across the tiles passes (flat-6).
+  (eco-1). Repaired in release 1.0.1 (Release): every tile pin within its limit, judged by sign-off at the
+  tile's Liberty limits and by `make tile-pins` with `scan_en` free, with no margin of release 1.0 given
+  away (eco-signoff-5, flat-7).
 - One control mutant survives at the top, `reg_bus.gen_side[1].far_gate.enable` held at 1
   (`hvr_reg_bus.sv:137`). The specification (Top) gives why no input at the ports can show that clock gate.
 
@@ -109,56 +103,56 @@ gives.
 - Top: SIGNOFF OPEN, not signed off. The only open row is the static IR drop at the tile instances, whose
   `tool:` reason and stand-in checks are given under Status. Flat timing, clock insertion, the drop at each
   tile placement and the top's own cells' drop pass.
-- Also open: the unbuffered scan inputs to tile 0, and the surviving control mutant (Status).
+- Also open in release 1.0: the unbuffered scan inputs to tile 0 and the `rst_n` pins over their limit
+  (repaired in release 1.0.1), and the surviving control mutant (Status).
 
-Release 1.0.1 is not released: the tag `v1.0.1` is not set, since its sign-off fails two of the ECO's own
-goals (below). It is an ECO on release 1.0's databases that holds the tile's
-pins to the specification's limits at the top (Limits at the tile's pins) and repairs the nets that break
-them. Release 1.0's RTL, constraints, views and scripts are unchanged, and `make check-release-hashes` shows
-its stage hashes and final databases unchanged (22 files). Records tile-retime-1, eco-1 and eco-2.
+Release 1.0.1 is the commit tagged `v1.0.1`. It is an ECO on release 1.0's databases that holds the
+tile's pins to the specification's limits at the top (Limits at the tile's pins) and repairs the nets that
+break them. Release 1.0's RTL, constraints, views and scripts are unchanged, and `make check-release-hashes`
+shows its stage hashes and final databases unchanged (22 files). Records tile-retime-1, eco-1, eco-2 and
+eco-3. The build folder was reused from session to session by its stage hashes: release 1.0's stages ran in
+release-1.0, the ECO's first two stages in eco-2 and its third stage in eco-3 (each record lists what it
+reused).
 
 - Limits, derived on the released tile and met there in both modes at both corners (tile-retime-1):
   `rst_n` 75 ps, `cfg_*` 200 ps, every other data input 300 ps, no limit on `clk`, every output 40 fF, written
   into copies of the tile's Liberty views (`make eco-tile-views`). With them, sign-off's electrical check fails
   on release 1.0's top at tile 0's `scan_in` pins at the Liberty's 300 ps, and a 20 fF probe fails at tile 5's
   `blk_valid` (22.57 fF) (eco-1).
-- The ECO (`make eco`, two stages on the released top's final database; eco-2):
-  the first puts 85 repeaters on the 24 nets over a limit (the 16 `scan_in` nets of tile 0 and the eight
-  tiles' `rst_n`), with the nets near the clock trunk's root kept two tracks off it; the second adds 30 cells
-  (4 load-splitting buffers, 2 buffers, 24 hold buffers) to win back release 1.0's setup and hold margins. No
-  released cell moves, changes size or goes. Without the spacing rule the first database's new wires beside
-  the trunk's root net clocked tiles 0 to 3 8 to 10 ps later and broke hold by 4.2 ps (eco-signoff-1, flat-4).
+- The ECO (`make eco`, three stages on the released top's final database; eco-2, eco-3): the first puts 85
+  repeaters on the 24 nets over a limit (the 16 `scan_in` nets of tile 0 and the eight tiles' `rst_n`), with
+  the nets near the clock trunk's root kept two tracks off it; the second adds 30 cells (4 load-splitting
+  buffers, 2 buffers, 24 hold buffers) to win back release 1.0's setup and hold margins; the third puts 13
+  VSS wires on the tracks where the first stage took release 1.0's wires away from beside the clock trunk,
+  so that the trunk's nets load as in release 1.0 (`clock_trunk_repeater_0_output` 13.85 fF again, 15.68 fF
+  without them). No released cell moves, changes size or goes, and the clock tree is unchanged. Without the
+  spacing rule the first database's new wires beside the trunk's root clocked tiles 0 to 3 8 to 10 ps later
+  and broke hold by 4.2 ps (eco-signoff-1, flat-4); without the VSS wires the top's clock skew and port skew
+  were 1.7 and 1.0 ps worse than release 1.0's (eco-signoff-3).
 - Tile pins on the corrected top, worst at the slow / fast corner (before: release 1.0): `scan_in` 31.0 /
   15.0 ps (1,132.1 / 1,080.2), `rst_n` 29.3 / 14.8 ps (138.9 / 86.8), `cfg_*` 145.2 / 73.3 ps, `scan_en`
   84.0 / 80.6 ps, `hv_in_*` 36.1 / 16.0 ps, `result_*` 15.5 / 7.3 ps; loads `blk_*` 22.57 / 22.68 fF,
   `scan_out` 17.67 / 17.78 fF, `key_*` 13.07 / 13.14 fF, `hv_out_*` 4.22 / 4.29 fF, all within their limits
-  (`make eco-tile-pins`, eco-2; per-tile table there).
+  (`make eco-tile-pins`, eco-3; per-tile table in eco-2, unchanged).
 - Sign-off of the corrected top with the ECO configuration (`signoff/hvr_fabric_eco.toml`: the same locked
   limits, the limited tile views, `[frozen]` against release 1.0's final database, release 1.0's figures as
-  goals): SIGNOFF FAIL, 29 checks passed, open on ir (the `tool:` row, the same figures as release 1.0), and
-  failed on two goals: the top's clock skew 106.2 ps against 104.5 and its port skew 26.0 ps against 25.0
-  (the locked limits pass; the goals are release 1.0's figures). Both come from the trunk's west branch, as
-  below; the ECO may not change the clock tree.
-  Setup +21.5 ps, hold +4.0 ps (release 1.0: +13.3, +3.1); electrical 13 of 13 with every tile pin judged
-  at its Liberty limit; frozen: ports, logic, clock tree, placement, pins and outline unchanged, 115 cells
-  added (eco-signoff-3, recorded in `runs/signoff.csv`).
+  goals): SIGNOFF OPEN, 30 checks passed, open on ir alone (the `tool:` row, the same figures as release
+  1.0). Goals 9 of 9: setup +21.5 ps, hold +4.0 ps, clock skew 103.5 ps, port skew 24.5 ps (release 1.0:
+  +13.3, +3.1, 104.5, 25.0); electrical 13 of 13 with every tile pin judged at its Liberty limit; frozen:
+  ports, logic, clock tree, placement, pins and outline unchanged, 115 cells added; DRC 0 on the 195 windows
+  that sign-off draws (eco-signoff-5, recorded in `runs/signoff.csv`).
 - Own checks on the corrected top: flat timing PASS, setup +21.5 ps, hold +1.3 ps (flat-3: +12.4, +1.3);
-  clock insertion PASS, slow 485.8 to 561.3 ps and skew 75.5 ps, 1.2 ps and 1.9 ps worse than flat-3's 560.1
-  and 73.6, since the removal of the released `scan_in` wires beside the trunk's west branch raised its
-  extracted load by 1.8 fF (eco-2; no released clock cell may change); fast 296.6 to 353.0 ps, skew 56.4 ps;
-  the trunk's spread at the tile clock pins 30.8 ps at the slow corner, over the specification's 30 ps by
-  0.8 ps (release 1.0: 28.9 ps; tiles 2 and 3 about 1.5 ps later, tiles 0 and 1 0.8 ps earlier; eco-2); scan shift through all 17 chains and the scan exceptions PASS;
-  the drop at each tile placement 2.68% worst (ir-placement-5) and the top's own cells 1.133% / 1.190%, as
-  in release 1.0.
+  clock insertion PASS, slow 485.9 to 558.6 ps, skew 72.6 ps (flat-3: 486.5 to 560.1, 73.6), fast 296.6 to
+  351.2 ps, skew 54.6 ps (flat-7); the trunk's spread at the tile clock pins 28.0 ps at the slow corner
+  (release 1.0: 28.9); scan shift through all 17 chains and the scan exceptions PASS; the drop at each tile
+  placement 2.68% worst (ir-placement-6) and the top's own cells 1.133% / 1.190%, as in release 1.0.
 - Hand-off views of release 1.0.1 under `handoff/` (the tile's LEF and limited Liberty, the corrected top's
   LEF and Liberty, the SDC of both modes of both levels), each compared by sign-off's rebuilt check with the
-  view just built (12 of 12). GDS, SPEF and netlists stay build products; eco-2 gives their sha256.
+  view just built (12 of 12). GDS, SPEF and netlists stay build products; eco-3 gives their sha256.
 
-Release 1.0 stays the release. Release 1.0.1's database corrects every tile pin, and is not released until
-its skew goals are met or the loss is accepted; the next step is to give the trunk's west branch back the
-neighbour that the extractor saw in release 1.0 (a grounded shield beside `clock_trunk_repeater_0_output`'s
-M6 run), or a route of the new `scan_in` chains that keeps that track. Until then `make signoff` ends failing
-at `eco-signoff`, after every stage and sign-off of release 1.0 has run.
+Neither release signs the top off: the static IR drop at the tile instances stays open on its `tool:` row
+(Status). `make signoff` runs release 1.0's stages and sign-offs, then release 1.0.1's ECO, its sign-off and
+its own checks.
 
 ## Layout of the repository
 
@@ -202,7 +196,7 @@ The project needs the tools of this machine: OpenROAD and OpenROAD-flow-scripts 
 | `make eco-tile-retime` | release 1.0.1: the released tile timed again over sweeps of input slew and output load and at the specification's pin limits, with the derivation table of the limits |
 | `make eco-tile-views` | the tile's Liberty views with those limits, under `build/fabric_eco/tile_views` |
 | `make tile-pins` | the slew at every input pin and the load at every output pin of the eight tiles at the top, with `scan_en` free, against the limits read from the tile's Liberty; the pins that the sign-off modes hold constant listed |
-| `make eco`, `make eco-views` | the release 1.0.1 ECO on the released top's final database, in two stages: repeaters on every net over a tile pin's limit, the nets beside the clock trunk's root kept two tracks off it (`eco/repeaters.tcl`); then release 1.0's setup and hold margins restored with new cells alone (`eco/margin.tcl`); only the changed nets routed; and its views, under `build/fabric_eco` |
+| `make eco`, `make eco-views` | the release 1.0.1 ECO on the released top's final database, in three stages: repeaters on every net over a tile pin's limit, the nets beside the clock trunk's root kept two tracks off it (`eco/repeaters.tcl`); release 1.0's setup and hold margins restored with new cells alone (`eco/margin.tcl`); VSS wires where release 1.0's neighbours of the clock trunk were taken away (`eco/shield_tracks.py`, `eco/shield.tcl`); only the changed nets routed; and its views, under `build/fabric_eco` |
 | `make handoff-views`, `make handoff-record` | the small hand-off views of release 1.0.1, each with a comment that names its writer, and their copy into `handoff/` |
 | `make eco-signoff`, `make eco-own-checks`, `make eco-release` | the ECO's sign-off configuration, the own checks on the corrected top, and both after the check that release 1.0's stage hashes and final databases are unchanged (`make check-release-hashes`) |
 | `make eco-electrical-fails` | the electrical check alone on release 1.0's top with the limited views, which must fail at tile 0's `scan_in` pins, and with a load limit below a released load, which must fail at that pin |
