@@ -57,7 +57,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 .PHONY: eco-tile-views eco-tile-retime eco eco-views eco-signoff eco-own-checks eco-tile-pins-before \
   eco-tile-pins eco-flat-timing eco-scan-shift eco-scan-exceptions eco-ir-own-cells eco-ir-placement eco-release \
   eco-electrical-fails check-release-hashes check-release-hashes-fails release-hashes-record handoff-views \
-  handoff-record check-shield-tracks-fails FORCE
+  handoff-record check-shield-tracks-fails eco-reports eco-reports-record FORCE
 
 # limited views: the Liberty of each corner with the limits, the LEF as it is
 $(ECO_STAMPS)/tile_views.hash: FORCE
@@ -354,6 +354,24 @@ eco-ir-placement: eco
 	$(MAKE) --no-print-directory ir-placement IR_FABRIC_ODB=$(ECO_WORK)/final.odb IR_WORK=$(ECO_WORK)/ir
 
 eco-own-checks: $(ECO_OWN_CHECKS)
+
+# Hand-off timing and clock reports of release 1.0.1 (make reports on the ECO's folders): the tile's sign-off,
+# the ECO configuration's sign-off of the corrected top, its flat run and the clock sessions on its views.
+# Name the recorded runs with ECO_REPORTS_TILE_RUN, ECO_REPORTS_FABRIC_RUN and ECO_REPORTS_FLAT_RUN.
+ECO_REPORTS_TILE_RUN ?= tile-signoff
+ECO_REPORTS_FABRIC_RUN ?= eco-signoff
+ECO_REPORTS_FLAT_RUN ?= eco-flat
+ECO_REPORTS_ARGS = REPORTS_WORK=$(ECO_WORK)/reports REPORTS_FABRIC_SIGNOFF=$(BUILD)/signoff/hvr_fabric_eco \
+  REPORTS_FABRIC_CONFIGURATION=hvr_fabric_eco REPORTS_FABRIC_ODB=$(BUILD)/fabric_eco/final.odb \
+  REPORTS_FLAT=$(ECO_WORK)/flat REPORTS_FABRIC_VIEWS=$(ECO_VIEWS) REPORTS_TILE_VIEWS=$(ECO_TILE_VIEWS) \
+  REPORTS_TILE_RUN=$(ECO_REPORTS_TILE_RUN) REPORTS_FABRIC_RUN=$(ECO_REPORTS_FABRIC_RUN) \
+  REPORTS_FLAT_RUN=$(ECO_REPORTS_FLAT_RUN)
+
+eco-reports:
+	$(MAKE) --no-print-directory reports $(ECO_REPORTS_ARGS)
+
+eco-reports-record:
+	$(MAKE) --no-print-directory reports-record $(ECO_REPORTS_ARGS)
 
 # release 1.0.1 after release 1.0: the hash check, the ECO's sign-off and its own checks
 eco-release: check-release-hashes eco-signoff

@@ -197,8 +197,9 @@ All on the final database of eco-signoff-5 and its views:
 - ``make eco-flat-timing`` (flat-7): flat timing PASS, setup +21.5 ps (func, slow; flat-3 +12.4), hold +1.3 ps
   (fast, both modes, inside tile 1, as in flat-3); clock insertion PASS, slow 485.9 to 558.6 ps, skew 72.6 ps
   (flat-3: 486.5 to 560.1, 73.6), fast 296.6 to 351.2 ps, skew 54.6 ps (flat-3: 297.0 to 354.5, 57.5).
-- Trunk at the tile clock pins (the clock sessions of ``make reports`` on the corrected top's views, as in
-  eco-2): spread 28.0 ps at the slow corner (246.1 to 274.2 ps; release 1.0 28.9 ps, eco-2 30.8 ps), 25.6 ps
+- Trunk at the tile clock pins (the clock sessions of ``make reports`` on the corrected top's views; the
+  hand-off report record of release 1.0.1 is reports-eco-signoff-5, written by ``make eco-reports-record``,
+  which takes the ECO configuration's folder since this session): spread 28.0 ps at the slow corner (246.1 to 274.2 ps; release 1.0 28.9 ps, eco-2 30.8 ps), 25.6 ps
   typical, 23.6 ps fast; the specification allows 30 ps. Tiles 0 to 3 at 266.5, 270.1, 274.2 and 273.1 ps,
   tiles 4 to 7 at 246.1, 249.5, 249.0 and 251.2 ps. ``hclk``: 166.5 to 173.8 ps, skew 7.3 ps (slow).
 - ``make eco-scan-shift``: 17 of 17 chains traced, 67,283 scan flops, lengths 100 to 4,205, PASS.
@@ -275,9 +276,6 @@ Still open
 
 - The top's static IR drop at the tile instances (the 'tool:' row, as in release 1.0): the top is not
   signed off, and neither release is.
-- ``make reports`` does not take the ECO configuration's sign-off folder (it expects ``hvr_fabric`` with one
-  final database), so the trunk figures above come from its clock sessions run alone and no hand-off report
-  excerpt was written for release 1.0.1.
 - The margin stage's log line "-893.0 ps" after the split (eco-2) is left as the session wrote it.
 - The chooser reads the DEF's straight wires, the kit's fixed vias and the DEF's own vias (a via of several
   cuts counted as one box over them, which only widens what it keeps clear of); it does not read

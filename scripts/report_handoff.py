@@ -129,8 +129,9 @@ def signoff(args):
             inputs.fail(f"report.json has no '{key}'")
     if inputs.failures:
         return 1
-    if report["name"] != DESIGNS[level]:
-        inputs.fail(f"report.json is of {report['name']}, not {DESIGNS[level]}")
+    configuration = args.configuration or DESIGNS[level]
+    if report["name"] != configuration:
+        inputs.fail(f"report.json is of {report['name']}, not {configuration}")
     for check in ("slack", "clocks"):
         if check not in report["checks"] or not report["checks"][check].get("items"):
             inputs.fail(f"report.json has no check '{check}' with items")
@@ -138,6 +139,9 @@ def signoff(args):
 
     # the database that sign-off read
     databases = [name for name in report["inputs"] if name.endswith("/final.odb")]
+    if len(databases) > 1 and args.database:
+        # a configuration with a [frozen] start reads two final databases: keep the one named
+        databases = [name for name in databases if Path(name).resolve() == Path(args.database).resolve()]
     database = {"name": None, "sha256": None}
     if len(databases) != 1:
         inputs.fail(f"report.json names {len(databases)} final databases among its inputs, 1 expected")
@@ -519,6 +523,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     command = commands.add_parser("signoff")
     command.add_argument("--level", choices=DESIGNS, required=True)
+    command.add_argument("--configuration", help="the sign-off configuration's name, if not the level's design")
     command.add_argument("--run", required=True)
     command.add_argument("--folder", required=True)
     command.add_argument("--database")

@@ -55,6 +55,15 @@ def tile_number(name):
     return int(re.search(r"\d+", name).group())
 
 
+def shown_reports(folder):
+    """the reports' folder as the record names it: under $(BUILD) when it lies in the build folder"""
+    path = Path(folder).resolve()
+    build = Path("build").resolve()
+    if path == build or build in path.parents:
+        return "$(BUILD)/" + str(path.relative_to(build))
+    return str(folder)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", required=True)
@@ -89,7 +98,7 @@ def main():
         f"(``{views.get('top netlist')}``) with the tile's Liberty view, as sign-off times the top, in one "
         f"session for each mode and corner. Arrivals are late arrivals of the rising edge with the SDC's "
         f"derates, counted from the clock port, as in the flat clock report. The whole reports are under "
-        f"``$(BUILD)/reports``.")
+        f"``{shown_reports(args.reports)}``.")
     notes = tile["notes"] + fabric["notes"]
     notes += sorted({note for session in flat["sessions"] for note in session["notes"]})
     if notes:

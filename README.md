@@ -35,7 +35,7 @@ below is met on the final databases of both levels.
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile-signoff-9, 7eaca2c |
 | Static IR drop of the tile at the peak workload | 1.2% per rail | 0.91% (6.35 mV, VSS) | tile-signoff-9 |
 | Clock inside the tile, slow corner | 280 ps insertion, 40 ps skew | 177.7 to 228.6 ps, skew 50.9 ps (flow's report); sign-off's mean arrival 239.4 ps, clock skew 39.9 ps | tile-signoff-9 |
-| Tile pins of the top's trunk, slow corner | 30 ps between pins | 28.9 ps between the earliest and latest tile clock pin (tiles 0 to 3 later than tiles 4 to 7); release 1.0.1: 28.0 ps | reports-fabric-signoff-8, aa1a370; eco-3, bd1a6a5 |
+| Tile pins of the top's trunk, slow corner | 30 ps between pins | 28.9 ps between the earliest and latest tile clock pin (tiles 0 to 3 later than tiles 4 to 7); release 1.0.1: 28.0 ps | reports-fabric-signoff-8, aa1a370; reports-eco-signoff-5, bd1a6a5 |
 | Top setup and hold, both modes, slow and fast corners | no negative slack | setup +13.3 ps (func, SS), hold +3.1 ps (FF), extracted, 5% OCV; release 1.0.1: setup +21.5 ps, hold +4.0 ps | fabric-signoff-8, bd124f0; eco-signoff-5, bd1a6a5 |
 | Top routing, DRC, LVS, slew and load | no violation | 0 router violations after the route and each ECO round, DRC 0, LVS pass, electrical 13 of 13 (the tile's input pins are not judged by sign-off's slew check; see Status); release 1.0.1 the same, with the tile's pins judged | fabric-route-4, fabric-signoff-8; eco-signoff-5, bd1a6a5 |
 | Slew at the tiles' data pins and load at their outputs, at the top | the specification's limits: `rst_n` 75 ps, `cfg_*` 200 ps, other inputs 300 ps, outputs 40 fF | met in release 1.0.1: worst `scan_in` 31.0 ps, `rst_n` 29.3 ps, `cfg_*` 145.2 ps, `scan_en` 84.0 ps (with `scan_en` free), other inputs 36.1 ps (slow); outputs at most 22.57 fF; sign-off's electrical check judges them at the Liberty's limits, 13 of 13. Not met in release 1.0: tile 0's `scan_in` pins up to 1,132.1 ps, every `rst_n` 103.5 to 138.9 ps | eco-3 and eco-signoff-5, bd1a6a5; eco-1 |
@@ -199,6 +199,7 @@ The project needs the tools of this machine: OpenROAD and OpenROAD-flow-scripts 
 | `make eco`, `make eco-views` | the release 1.0.1 ECO on the released top's final database, in three stages: repeaters on every net over a tile pin's limit, the nets beside the clock trunk's root kept two tracks off it (`eco/repeaters.tcl`); release 1.0's setup and hold margins restored with new cells alone (`eco/margin.tcl`); VSS wires where release 1.0's neighbours of the clock trunk were taken away (`eco/shield_tracks.py`, `eco/shield.tcl`); only the changed nets routed; and its views, under `build/fabric_eco` |
 | `make handoff-views`, `make handoff-record` | the small hand-off views of release 1.0.1, each with a comment that names its writer, and their copy into `handoff/` |
 | `make eco-signoff`, `make eco-own-checks`, `make eco-release` | the ECO's sign-off configuration, the own checks on the corrected top, and both after the check that release 1.0's stage hashes and final databases are unchanged (`make check-release-hashes`) |
+| `make eco-reports`, `make eco-reports-record` | `make reports` and `make reports-record` on release 1.0.1: the tile's sign-off, the ECO configuration's sign-off of the corrected top, its flat run and the clock sessions on its views (name the runs with `ECO_REPORTS_TILE_RUN`, `ECO_REPORTS_FABRIC_RUN`, `ECO_REPORTS_FLAT_RUN`) |
 | `make eco-electrical-fails` | the electrical check alone on release 1.0's top with the limited views, which must fail at tile 0's `scan_in` pins, and with a load limit below a released load, which must fail at that pin |
 | `signoff run signoff/hvr_tile.toml`, `signoff run signoff/hvr_fabric.toml`, `signoff run signoff/hvr_fabric_eco.toml` | the sign-off of each level, and of the top after the release 1.0.1 ECO |
 
