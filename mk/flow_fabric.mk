@@ -139,6 +139,11 @@ FABRIC_BACK_END_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 FABRIC_REPORT = $(FABRIC_ORFS) FABRIC_ABSTRACT=$(FABRIC_ABSTRACT) RUN_SCRIPT=$(CURDIR)/flow/fabric/report_timing.tcl
 
+# the swap round and the stages after it read the SLVT flavour as well
+FABRIC_ECO_CONFIG := flow/fabric/config_eco.mk
+FABRIC_ECO_ORFS = $(FABRIC_BACK_END_ORFS) DESIGN_CONFIG=$(CURDIR)/$(FABRIC_ECO_CONFIG)
+FABRIC_ECO_REPORT = $(FABRIC_ECO_ORFS) NUM_CORES=$(FABRIC_THREADS) RUN_SCRIPT=$(CURDIR)/flow/fabric/report_timing.tcl
+
 # the tree from the clk and hclk pins, the fences lifted, then repair against budgets that follow the tree
 $(FABRIC_STAMPS)/cts.hash: $(FABRIC_WORK)/placed.odb FORCE
 	$(call fabric_hash,$(FABRIC_WORK)/placed.odb $(FABRIC_ABSTRACT_VIEWS) $(FABRIC_CONFIG) $(FABRIC_BACK_END) constraints/hvr_fabric.sdc \
@@ -225,23 +230,24 @@ $(FABRIC_ECO_RESULTS)/eco_2.odb: $(FABRIC_STAMPS)/eco.hash
 	mv $(FABRIC_ECO_RESULTS)/6_1_fill.odb $@
 
 # Third round, both corners, on the wires extracted again: RVT cells swapped to their LVT twins on the paths
-# within the setup margin and at the pins near the slew limit, no wire changed. A cell whose output has
-# less hold slack than the guard keeps its threshold.
-FABRIC_ECO_SWAP_SETUP_MARGIN := 20
+# within the setup margin and at the pins near the slew limit, then LVT cells to their SLVT twins on the
+# paths still within the margin, no wire changed. A cell whose output has less hold slack than the guard
+# keeps its threshold. The margin is the release goal of +21.5 ps with room for the fourth round.
+FABRIC_ECO_SWAP_SETUP_MARGIN := 28
 FABRIC_ECO_SWAP_HOLD_GUARD := 10
 FABRIC_ECO_SWAP_SETTINGS := swap_setup_margin=$(FABRIC_ECO_SWAP_SETUP_MARGIN) \
   swap_hold_guard=$(FABRIC_ECO_SWAP_HOLD_GUARD)
 
 $(FABRIC_STAMPS)/eco_3.hash: $(FABRIC_ECO_RESULTS)/eco_2.odb FORCE
-	$(call fabric_hash,$(FABRIC_ECO_RESULTS)/eco_2.odb $(FABRIC_CONFIG) $(FABRIC_BACK_END) constraints/hvr_fabric.sdc \
+	$(call fabric_hash,$(FABRIC_ECO_RESULTS)/eco_2.odb $(FABRIC_CONFIG) $(FABRIC_BACK_END) $(FABRIC_ECO_CONFIG) constraints/hvr_fabric.sdc \
 	  flow/fabric/eco_swap.tcl flow/common/eco.tcl flow/common/extract.tcl flow/fabric/pre_final_report.tcl \
 	  flow/fabric/net_names.tcl $(abspath $(BUILD))/tile/final.gds, $(FABRIC_ECO_SWAP_SETTINGS))
 
 $(FABRIC_ECO_RESULTS)/eco_3.odb: $(FABRIC_STAMPS)/eco_3.hash
-	$(FABRIC_BACK_END_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl \
+	$(FABRIC_ECO_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl \
 	  RUN_LOG_NAME_STEM=6_0_extract_swap ECO_ODB=$(FABRIC_ECO_RESULTS)/eco_2.odb \
 	  ECO_SPEF=$(FABRIC_ECO_RESULTS)/eco_2.spef >/dev/null
-	$(FABRIC_BACK_END_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/fabric/eco_swap.tcl \
+	$(FABRIC_ECO_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/fabric/eco_swap.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_swap ECO_ODB=$(FABRIC_ECO_RESULTS)/eco_2.odb FABRIC_SDC=$(CURDIR)/constraints/hvr_fabric.sdc \
 	  ECO_SPEF=$(FABRIC_ECO_RESULTS)/eco_2.spef FABRIC_ECO_SWAP_SETUP_MARGIN=$(FABRIC_ECO_SWAP_SETUP_MARGIN) \
 	  FABRIC_ECO_SWAP_HOLD_GUARD=$(FABRIC_ECO_SWAP_HOLD_GUARD) >/dev/null
@@ -251,25 +257,25 @@ $(FABRIC_ECO_RESULTS)/eco_3.odb: $(FABRIC_STAMPS)/eco_3.hash
 # Fourth round, both corners: a repeater off the path between its driver and loads, at a pin near the
 # slew limit, placed again between them and its two nets routed again; then the final database and GDS.
 $(FABRIC_STAMPS)/eco_4.hash: $(FABRIC_ECO_RESULTS)/eco_3.odb FORCE
-	$(call fabric_hash,$(FABRIC_ECO_RESULTS)/eco_3.odb $(FABRIC_CONFIG) $(FABRIC_BACK_END) constraints/hvr_fabric.sdc \
+	$(call fabric_hash,$(FABRIC_ECO_RESULTS)/eco_3.odb $(FABRIC_CONFIG) $(FABRIC_BACK_END) $(FABRIC_ECO_CONFIG) constraints/hvr_fabric.sdc \
 	  flow/fabric/eco_move.tcl flow/common/eco.tcl flow/common/extract.tcl flow/fabric/pre_global_route.tcl flow/common/hold_cells.tcl \
 	  flow/fabric/pre_final_report.tcl flow/fabric/net_names.tcl $(abspath $(BUILD))/tile/final.gds, \
 	  $(FABRIC_ECO_SETTINGS))
 
 $(FABRIC_WORK)/final.odb: $(FABRIC_STAMPS)/eco_4.hash
-	$(FABRIC_BACK_END_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl \
+	$(FABRIC_ECO_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl \
 	  RUN_LOG_NAME_STEM=6_0_extract_move ECO_ODB=$(FABRIC_ECO_RESULTS)/eco_3.odb \
 	  ECO_SPEF=$(FABRIC_ECO_RESULTS)/eco_3.spef >/dev/null
-	$(FABRIC_BACK_END_ORFS) NUM_CORES=$(FABRIC_DRT_THREADS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/fabric/eco_move.tcl \
+	$(FABRIC_ECO_ORFS) NUM_CORES=$(FABRIC_DRT_THREADS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/fabric/eco_move.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_move ECO_ODB=$(FABRIC_ECO_RESULTS)/eco_3.odb FABRIC_SDC=$(CURDIR)/constraints/hvr_fabric.sdc \
 	  ECO_SPEF=$(FABRIC_ECO_RESULTS)/eco_3.spef >/dev/null
 	grep -E 'FLW-09(3[0169]|4[89]|50)' $(FABRIC_WORK)/logs/asap7/hvr_fabric/eco/6_0_eco_move.log
 	cp $(FABRIC_ECO_RESULTS)/6_1_fill.sdc $(FABRIC_ECO_RESULTS)/6_final.sdc
-	$(FABRIC_BACK_END_ORFS) FLOW_VARIANT=eco ADDITIONAL_GDS=$(abspath $(BUILD))/tile/final.gds do-6_report do-gds
+	$(FABRIC_ECO_ORFS) FLOW_VARIANT=eco ADDITIONAL_GDS=$(abspath $(BUILD))/tile/final.gds do-6_report do-gds
 	cp $(FABRIC_ECO_RESULTS)/6_final.gds $(FABRIC_WORK)/final.gds
 	cp $(FABRIC_ECO_RESULTS)/6_final.odb $@
 	FABRIC_ODB=$@ $(FABRIC_OPENROAD) flow/fabric/net_names.tcl
-	$(FABRIC_REPORT) FABRIC_ODB=$@ FABRIC_SDC=$(FABRIC_WORK)/cts.sdc FABRIC_TREE=1 FABRIC_PARASITICS=extraction \
+	$(FABRIC_ECO_REPORT) FABRIC_ODB=$@ FABRIC_SDC=$(FABRIC_WORK)/cts.sdc FABRIC_TREE=1 FABRIC_PARASITICS=extraction \
 	  FABRIC_TIMING=$(FABRIC_REPORTS)/final_timing.txt RUN_LOG_NAME_STEM=6_timing_eco run >/dev/null
 	grep -E '^(wns|tns|endpoints|whs)' $(FABRIC_REPORTS)/final_timing.txt
 
@@ -278,10 +284,10 @@ fabric-eco: $(FABRIC_WORK)/final.odb
 # views for the pipeline: Liberty one corner a session, netlist, SPEF of the top's own nets, SDC, GDS
 FABRIC_VIEWS := $(FABRIC_WORK)/views
 
-$(FABRIC_VIEWS)/hvr_fabric.lef: $(FABRIC_WORK)/final.odb constraints/hvr_fabric.sdc flow/fabric/views.tcl
+$(FABRIC_VIEWS)/hvr_fabric.lef: $(FABRIC_WORK)/final.odb constraints/hvr_fabric.sdc flow/fabric/views.tcl $(FABRIC_ECO_CONFIG)
 	mkdir -p $(FABRIC_VIEWS)
 	for corner in slow fast typical; do \
-	  $(FABRIC_BACK_END_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fabric/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	  $(FABRIC_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fabric/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    FABRIC_ODB=$< FABRIC_CORNER=$$corner FABRIC_VIEWS=$(FABRIC_VIEWS) >/dev/null || exit 1; \
 	done
 	cp $(FABRIC_WORK)/final.gds $(FABRIC_VIEWS)/hvr_fabric.gds

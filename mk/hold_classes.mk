@@ -1,6 +1,6 @@
 HOLD_WORK := $(abspath $(BUILD))/hold_classes
 HOLD_FAST_LIBS = $(filter-out %_250407.lib.gz,$(wildcard $(foreach group,AO INVBUF OA SEQ SIMPLE,\
-  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_[LR]VT_FF_nldm_2*.lib*)))
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_*VT_FF_nldm_2*.lib*)))
 
 # each level's final database and the sign-off run that extracted it and read its power
 HOLD_TILE_ODB ?= $(abspath $(BUILD))/tile/final.odb

@@ -10,7 +10,7 @@ signoff: views tile-feed-points
 	$(MAKE) signoff-own-checks
 
 SIGNOFF_OWN_CHECKS := scan-shift scan-shift-fabric reset-four-state flat-timing clock-insertion ir-placement \
-  check-scan-exceptions ir-own-cells tile-pins tile-retime
+  check-scan-exceptions ir-own-cells tile-pins tile-retime vt-share
 
 signoff-own-checks: $(SIGNOFF_OWN_CHECKS)
 

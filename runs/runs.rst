@@ -948,3 +948,13 @@ the fast corner, both in ps. Records of single runs are the other pages in this 
      - 0
      - not run
      - not measured
+   * - fabric-swap-trial-1
+     - this record's commit
+     - fabric
+     - the ECO's swap round alone, with the SLVT step, on fabric-route-6's second-round database
+     - +0.9 before; +28.6 after (77 cells to LVT, 23 to SLVT)
+     - 0
+     - +4.2
+     - not routed again
+     - not run
+     - not measured

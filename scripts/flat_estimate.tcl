@@ -1,5 +1,5 @@
 # the slow corner's cells, which also set the units that the estimate needs
-foreach flavour {LVT RVT} {
+foreach flavour {LVT RVT SLVT} {
     foreach part {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz \
             SEQ_%s_SS_nldm_220123.lib SIMPLE_%s_SS_nldm_211120.lib.gz} {
         read_liberty $::env(FLAT_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_[format $part $flavour]

@@ -64,11 +64,11 @@ if {$failures(timing)} {
 
 set step ""
 set status [catch {
-    # the corner's cells alone, in the flavours that both levels use
+    # the corner's cells alone, in the three flavours that the levels may use
     set step "reading the cells"
     set library_dir $::env(FLAT_LIBRARY_DIR)
     set corner_tag [dict get {slow SS fast FF} $corner]
-    foreach flavour {LVT RVT} {
+    foreach flavour {LVT RVT SLVT} {
         foreach part {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz \
                 SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
             read_liberty $library_dir/asap7sc7p5t_[format $part $flavour $corner_tag]

@@ -44,11 +44,11 @@ if {$failures} {
 
 set step ""
 set status [catch {
-    # the corner's cells alone, in the flavours that both levels use
+    # the corner's cells alone, in the three flavours that the levels may use
     set step "reading the cells"
     set library_dir $::env(REPORTS_LIBRARY_DIR)
     set corner_tag [dict get {slow SS fast FF typical TT} $corner]
-    foreach flavour {LVT RVT} {
+    foreach flavour {LVT RVT SLVT} {
         foreach part {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz \
                 SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
             read_liberty $library_dir/asap7sc7p5t_[format $part $flavour $corner_tag]

@@ -18,9 +18,9 @@ if {$missing} {
     exit 1
 }
 
-# the slow corner's cells, in the flavours that both levels use
+# the slow corner's cells, in the three flavours that the levels may use
 set library_dir $::env(VIEWS_LIBRARY_DIR)
-foreach flavour {LVT RVT} {
+foreach flavour {LVT RVT SLVT} {
     foreach part {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz \
             SEQ_%s_SS_nldm_220123.lib SIMPLE_%s_SS_nldm_211120.lib.gz} {
         read_liberty $library_dir/asap7sc7p5t_[format $part $flavour]

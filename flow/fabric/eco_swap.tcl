@@ -9,10 +9,20 @@
 #
 # Both corners are loaded. A cell is swapped only when the worst hold slack at its output, over both
 # corners, leaves the guard, since a faster cell shortens the hold paths through it as well.
+#
+# Paths whose cells are all LVT already keep their slack under the first passes (fabric-route-6: the
+# counters' updates from the register bus, launched 88 ps later on the tree than captured, all LVT, stayed at
+# +14.7 ps against the release goal of +21.5 ps). Their cells then
+# take the SLVT twin, which again has the LVT cell's outline, pins and obstructions and differs only in the
+# threshold implant; the round and the stages after it read the SLVT Liberty (flow/fabric/config_eco.mk),
+# and the SLVT cells' LEF joins the database here.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PROJECT_DIR)/flow/common/eco.tcl
 read_db $::env(ECO_ODB)
+if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] eq "NULL"} {
+    read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 source $::env(FABRIC_SDC)
@@ -28,13 +38,15 @@ set hold_guard $::env(FABRIC_ECO_SWAP_HOLD_GUARD)
 set slew_limit 320.0
 set slew_room 20.0
 
-# the LVT twin of an RVT cell, or "" if the cell is not RVT or has no twin
-proc lvt_twin {inst} {
+# the twin of a cell one threshold lower, RVT to LVT or LVT to SLVT, or "" if the cell has no such twin
+# or is not of the flavour that the pass swaps
+set ::twin_suffix [dict create R L L SL]
+proc faster_twin {inst from} {
     set name [get_property $inst ref_name]
-    if {![regexp {^(.+)_ASAP7_75t_R$} $name -> base]} {
+    if {![regexp "^(.+)_ASAP7_75t_${from}\$" $name -> base]} {
         return ""
     }
-    set twin [get_lib_cells -quiet */${base}_ASAP7_75t_L]
+    set twin [get_lib_cells -quiet */${base}_ASAP7_75t_[dict get $::twin_suffix $from]]
     if {![llength $twin]} {
         return ""
     }
@@ -55,11 +67,11 @@ proc output_hold_slack {inst} {
 
 # Each swap makes the timer update every slack, so the candidates of a pass are gathered first, with their
 # hold slack before the pass, and swapped together; the hold line after each pass shows what they did.
-proc swap_all {candidates hold_guard} {
+proc swap_all {candidates hold_guard from} {
     set changed 0
     dict for {name reason} $candidates {
         set inst [get_cells $name]
-        set twin [lvt_twin $inst]
+        set twin [faster_twin $inst $from]
         set hold [output_hold_slack $inst]
         if {$hold < $hold_guard} {
             utl::info FLW 946 [format "eco: %s %s kept, hold %.1f ps at its output" $name \
@@ -78,28 +90,40 @@ proc swap_all {candidates hold_guard} {
 }
 
 set swapped 0
-# setup: every data-path driver of each path below the margin, from the endpoint back to the launching
-# register, which is swapped too; the clock path is left alone
-foreach pass {1 2 3} {
-    set candidates [dict create]
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
-            -slack_max $setup_margin -sort_by_slack] {
-        set slack [get_property $path_end slack]
-        foreach pin [[$path_end path] pins] {
-            if {![$pin is_driver] || [$pin is_top_level_port]} {
-                continue
-            }
-            set inst [$pin instance]
-            if {[lvt_twin $inst] ne "" && ![dict exists $candidates [get_full_name $inst]]} {
-                dict set candidates [get_full_name $inst] [format "setup %.1f ps" $slack]
+# setup: every data-path driver of each path below the margin, from the endpoint back to the startpoint; the
+# launching register and its clock's network keep their cells. RVT cells first; LVT cells to SLVT only on
+# the paths that are still below the margin once no RVT cell is left on them.
+foreach {from passes} {R {1 2 3} L {4 5 6}} {
+    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= $setup_margin} {
+        break
+    }
+    foreach pass $passes {
+        set candidates [dict create]
+        foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+                -slack_max $setup_margin -sort_by_slack] {
+            set slack [get_property $path_end slack]
+            # The path's pins run from the endpoint back to the startpoint and on through the launching
+            # clock's network: the walk ends at the startpoint.
+            set start [get_full_name [get_property $path_end startpoint]]
+            foreach pin [[$path_end path] pins] {
+                if {[get_full_name $pin] eq $start} {
+                    break
+                }
+                if {![$pin is_driver] || [$pin is_top_level_port]} {
+                    continue
+                }
+                set inst [$pin instance]
+                if {[faster_twin $inst $from] ne "" && ![dict exists $candidates [get_full_name $inst]]} {
+                    dict set candidates [get_full_name $inst] [format "setup %.1f ps" $slack]
+                }
             }
         }
-    }
-    set changed [swap_all $candidates $hold_guard]
-    incr swapped $changed
-    eco_slack_line "pass $pass, $changed cells swapped"
-    if {!$changed || [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $setup_margin} {
-        break
+        set changed [swap_all $candidates $hold_guard $from]
+        incr swapped $changed
+        eco_slack_line "pass $pass, $changed cells swapped from ${from}VT"
+        if {!$changed || [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $setup_margin} {
+            break
+        }
     }
 }
 
@@ -112,7 +136,7 @@ foreach pin [get_pins -hierarchical *] {
     }
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
         set inst [get_cells -of_objects $driver]
-        if {[lvt_twin $inst] eq ""} {
+        if {[faster_twin $inst R] eq ""} {
             utl::warn FLW 947 [format "eco: slew %.1f ps at %s, driver %s %s has no LVT twin" $slew \
                 [get_full_name $pin] [get_full_name $inst] [get_property $inst ref_name]]
         } elseif {![dict exists $candidates [get_full_name $inst]]} {
@@ -120,8 +144,8 @@ foreach pin [get_pins -hierarchical *] {
         }
     }
 }
-incr swapped [swap_all $candidates $hold_guard]
-utl::info FLW 931 "eco: $swapped cells swapped to LVT, no net routed again"
+incr swapped [swap_all $candidates $hold_guard R]
+utl::info FLW 931 "eco: $swapped cells swapped to a lower threshold, no net routed again"
 eco_slack_line "swapped"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
