@@ -636,7 +636,7 @@ summary line and any FAIL line of each session, and exit nonzero unless every re
      - ``constraints/hvr_fabric.sdc`` with ``SIGNOFF_MODE`` set to the mode
      -
    * - Cells
-     - the kit's LVT and RVT Liberty of the corner alone
+     - the kit's LVT, RVT and SLVT Liberty of the corner alone
      -
    * - Limits
      - 595 ps of insertion and 100 ps of skew

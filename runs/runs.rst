@@ -169,7 +169,7 @@ the fast corner, both in ps. Records of single runs are the other pages in this 
      - not routed
      - 5,686.2 (synthesized)
    * - ir-placement-2
-     - this record's commit
+     - 0ea247c
      - fabric with tiles
      - static drop at each tile placement, PASS after the bump columns moved half a pitch (worst 2.68%, tile 0
        VSS; 3.62% before), on the global-routed top and the signed-off tile
@@ -949,7 +949,7 @@ the fast corner, both in ps. Records of single runs are the other pages in this 
      - not run
      - not measured
    * - fabric-swap-trial-1
-     - this record's commit
+     - 328a4af
      - fabric
      - the ECO's swap round alone, with the SLVT step, on fabric-route-6's second-round database
      - +0.9 before; +28.6 after (77 cells to LVT, 23 to SLVT)
