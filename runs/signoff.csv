@@ -3,20 +3,20 @@ hvr_fabric,bench_cycles,11963
 hvr_fabric,bench_line_rate_gbps,806.43
 hvr_fabric,bench_window_end_ns,9426.29
 hvr_fabric,bench_window_start_ns,7409.7
-hvr_fabric,cell_area_um2,7105.34
+hvr_fabric,cell_area_um2,7215.29
 hvr_fabric,core_area_um2,92153.9
 hvr_fabric,die_area_um2,93392.9
-hvr_fabric,excepted_endpoints,408
-hvr_fabric,exceptions,16
-hvr_fabric,hold_slack_ns,0.003139
-hvr_fabric,max_delays_ns,10.8333
+hvr_fabric,excepted_endpoints,558
+hvr_fabric,exceptions,18
+hvr_fabric,hold_slack_ns,0.004161
+hvr_fabric,max_delays_ns,12.1663
 hvr_fabric,multicycles,23
 hvr_fabric,period_ns,0.8333
-hvr_fabric,power_mw,258.417
-hvr_fabric,setup_slack_ns,0.013264
-hvr_fabric,synth_cells,27250
-hvr_fabric,timed_endpoints,59500
-hvr_fabric,wire_length_um,403910
+hvr_fabric,power_mw,238.24
+hvr_fabric,setup_slack_ns,0.028484
+hvr_fabric,synth_cells,27313
+hvr_fabric,timed_endpoints,59504
+hvr_fabric,wire_length_um,389885
 hvr_fabric_eco,bench_cycles,11963
 hvr_fabric_eco,bench_line_rate_gbps,806.43
 hvr_fabric_eco,bench_window_end_ns,9426.29
