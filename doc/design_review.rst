@@ -400,5 +400,6 @@ Asynchronous fall of ``hresetn``
      - ``make check-reset-pin`` (reset-pin-1: 9 registers and a clock gate reached before the mend, only the
        register after it); sign-off's crossings name ``hresetn`` under scheme other, since the reset scheme
        needs two stages, so sign-off takes that crossing on its reason; ``test=fabric_reset`` and
-       ``test=min_reset`` of the bench, whose falls come just after an edge and cannot show metastability
+       ``test=min_reset`` of the bench, whose falls come just after an edge and cannot show metastability;
+       the top of this RTL timed with the 1,333 ps bound, setup +28.5 ps (fabric-signoff-10)
      - fixed in the RTL

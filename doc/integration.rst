@@ -184,35 +184,35 @@ their Liberty view and counts only its own registers. The flat run times every f
      - Fast corner
      - Run
    * - Mean arrival at the top's own registers in ``func``, reference of the port budgets in sign-off
-     - 462.2 ps
+     - 426.5 ps
      - not reported
-     - fabric-signoff-8
+     - fabric-signoff-10
    * - Insertion to the flops of the eight tiles
-     - 486.5 to 560.1 ps
-     - 297.0 to 354.5 ps
-     - flat-3
+     - 498.4 to 528.8 ps
+     - 302.6 to 328.1 ps
+     - flat-8
    * - Skew over the flops of the eight tiles
-     - 73.6 ps
-     - 57.5 ps
-     - flat-3
+     - 30.4 ps
+     - 25.5 ps
+     - flat-8
    * - Insertion to the top's own flops on ``clk``
-     - 434.3 to 546.3 ps
-     - 269.0 to 342.6 ps
-     - flat-3
+     - 409.5 to 497.7 ps
+     - 250.2 to 306.4 ps
+     - flat-8
    * - Spread within one tile
-     - 43.3 ps in each tile
+     - 26.6 ps in each tile
      - not reported
-     - flat-3
+     - flat-8
    * - Mean arrival inside the tile, from its own ``clk`` pin
-     - 239.4 ps
+     - 233.0 ps
      - not reported
-     - tile-signoff-9
-   * - ``hclk`` to its 100 flops
-     - 168.8 to 176.4 ps
-     - 96.1 to 103.3 ps
-     - reports-fabric-signoff-8
+     - tile-signoff-14
+   * - ``hclk`` to its 101 flops
+     - 162.2 to 171.4 ps
+     - 94.4 to 101.6 ps
+     - reports-fabric-signoff-10
 
-.. list-table:: Arrival of the trunk at each tile's clock pin, ps (reports-fabric-signoff-8)
+.. list-table:: Arrival of the trunk at each tile's clock pin, ps (reports-fabric-signoff-10)
    :header-rows: 1
 
    * - Corner
@@ -226,43 +226,42 @@ their Liberty view and counts only its own registers. The flat run times every f
      - Tile 7
      - Spread
    * - Slow
-     - 269.8
-     - 273.4
-     - 275.4
-     - 274.7
-     - 246.5
-     - 249.8
-     - 249.1
-     - 251.4
-     - 28.9
+     - 272.1
+     - 273.0
+     - 271.1
+     - 271.7
+     - 270.3
+     - 269.4
+     - 271.0
+     - 270.6
+     - 3.7
    * - Typical
-     - 212.5
-     - 216.1
-     - 216.8
-     - 216.0
-     - 190.0
-     - 193.4
-     - 192.9
-     - 195.2
-     - 26.8
+     - 209.4
+     - 210.4
+     - 208.6
+     - 209.2
+     - 206.6
+     - 205.8
+     - 207.0
+     - 206.7
+     - 4.6
    * - Fast
-     - 179.9
-     - 183.5
-     - 183.2
-     - 182.4
-     - 158.3
-     - 161.7
-     - 161.3
-     - 163.6
-     - 25.1
+     - 173.5
+     - 174.4
+     - 172.8
+     - 173.4
+     - 170.1
+     - 169.4
+     - 170.4
+     - 170.1
+     - 5.1
 
-On the previous build (flat-1) tiles 0 to 3 were clocked about 50 ps after tiles 4 to 7, because the router
-laid the west half of the trunk on M4 (design review, finding L6), and the largest insertion, 622.1 ps in
-tile 3, was over the 595 ps limit. The trunk and the tree's inner nets now route on M6 and M7 only. The
-quarter nets, which reach the tile clock pins, keep the signal layers, and ``clock_trunk_quarter_0`` still
-lies partly on M4 (fabric-route-4). On the final top the trunk therefore reaches tiles 0 to 3 about 25 ps
-after tiles 4 to 7 (flat-3), and the arrivals at the tile pins spread over 28.9 ps at the slow corner, within
-the 30 ps that the specification allows between tile pins.
+An earlier build (flat-1) clocked tiles 0 to 3 about 50 ps after tiles 4 to 7, because the router laid the
+west half of the trunk on M4 (design review, finding L6), and the largest insertion, 622.1 ps in tile 3, was
+over the 595 ps limit; release 1.0's top still spread the tile pins over 28.9 ps, with one quarter net partly
+on M4 (fabric-route-4). The trunk, its inner nets and its quarter nets now keep their layers by construction,
+and the arrivals at the tile pins spread over 3.7 ps at the slow corner, within the 30 ps that the
+specification allows between tile pins.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -386,11 +385,11 @@ pads.
        lists the landing points, which are the sources of the IR analysis
      - specification (Power plan)
    * - Power at the peak workload, typical corner
-     - 258.4 mW for the block, of which 250.7 mW in the eight tiles and 31.3 mW in each tile
-     - fabric-signoff-8, tile-signoff-9
+     - 238.2 mW for the block, of which 230.7 mW in the eight tiles and 28.8 mW in each tile
+     - fabric-signoff-10, tile-signoff-14
    * - Current per rail at the peak workload
-     - 369 mA at 0.70 V, and 461 mA at 1.25 times the workload
-     - from the power of fabric-signoff-8
+     - 340 mA at 0.70 V, and 425 mA at 1.25 times the workload
+     - from the power of fabric-signoff-10
 
 The limit is a static drop of 3% on each rail (21 mV) at 1.25 times the peak workload's power, at every tile
 placement. Sign-off measures at the workload's own power, where the limit is 3% / 1.25 = 2.4%, and the top
@@ -407,38 +406,38 @@ so the drop in the package and the bumps is not part of these figures.
      - Run
    * - Tile, at the workload
      - 1.2%
-     - 0.90% VDD, 0.91% VSS
-     - tile-signoff-9
+     - 0.84% (5.87 mV, the worse rail)
+     - tile-signoff-14
    * - Top at the tiles' feed points, at the workload
      - 1.2%
      - 1.11% VDD, 1.00% VSS, on the floorplan without the top's own cells drawing
      - fabric-grid-probe-1
    * - Top in sign-off, each tile's current drawn at its centre line
      - 1.2%
-     - 3.95% VDD (27.7 mV at ``gen_tile[0].tile``), 2.09% VSS (14.7 mV at ``gen_tile[7].tile``), open on a
+     - 3.63% VDD (25.4 mV at ``gen_tile[0].tile``), 1.93% VSS (13.5 mV at ``gen_tile[7].tile``), open on a
        'tool:' row (Open items)
-     - fabric-signoff-8
+     - fabric-signoff-10
    * - Top's own cells in sign-off's voltage files, tile instances left out, at the workload
      - 1.2%
-     - 1.133% VDD (7.93 mV), 1.190% VSS (8.33 mV), by ``make ir-own-cells``
-     - fabric-signoff-8
+     - 1.046% VDD (7.32 mV), 1.022% VSS (7.16 mV), by ``make ir-own-cells``
+     - fabric-signoff-10
    * - Top and tile together at each placement, 1.25 times the workload
      - 3%
-     - 2.49% to 2.68%, worst tile 0 on VSS (18.73 mV)
-     - ir-placement-4
+     - 2.31% to 2.41%, worst tile 0 on VSS (16.87 mV)
+     - ir-placement-7
    * - Top's own cells, 1.25 times the workload
      - 3%
-     - 1.35% VDD, 1.31% VSS
-     - ir-placement-4
+     - 1.19% VDD, 1.10% VSS
+     - ir-placement-7
 
 ``make ir-placement`` gives the drop at each placement on the final databases of both levels, and draws maps
 of both rails at 1.25 times the peak workload into ``build/ir/maps``. ``make ir-placement-maps`` lists the
 four maps and runs the analysis first where its inputs have changed. The maps of the top show its drop on the
 M7 straps that feed the tiles, over the whole die, with each tile placement outlined and labelled with the
 top's worst drop at its feed points. The maps of the tile show its own drop on its M1 rails, which is the
-same in every placement. The maps of ir-placement-4 are kept with its record as
-``runs/ir-placement-4-fabric-VDD.png``, ``runs/ir-placement-4-fabric-VSS.png``,
-``runs/ir-placement-4-tile-VDD.png`` and ``runs/ir-placement-4-tile-VSS.png``.
+same in every placement. The maps of the top in ir-placement-7 are kept with fabric-signoff-10's record as
+``runs/ir-placement-7-fabric-VDD.png`` and ``runs/ir-placement-7-fabric-VSS.png``; those of release 1.0's
+databases (ir-placement-4), tile maps included, as ``runs/ir-placement-4-*.png``.
 
 Scan
 ----
@@ -455,14 +454,14 @@ Scan
        joined to the next tile's ``scan_in[c]`` across the channel as the RTL joins them, and after tile 7
        runs through band c of the strip's core-domain flops to ``scan_out[c]``
    * - Chain 16
-     - on ``hclk``, the 100 fabric-domain flops at the middle of the strip (specification, Scan)
+     - on ``hclk``, the 101 fabric-domain flops at the middle of the strip (specification, Scan)
    * - Ports
      - on the south edge as under Placement and pins: ``scan_in[15:0]`` beneath tile 0, ``scan_out[15:0]``
        beneath tile 7, and ``scan_in[16]``, ``scan_out[16]`` and ``scan_en`` at the middle
    * - Lengths
-     - 439 or 440 flops a chain in each tile, each chain shifted through by ``make scan-shift``. 100 to 4,205
-       flops a fabric chain, 67,283 scan flops in all, each chain shifted through by
-       ``make scan-shift-fabric`` (fabric-signoff-8)
+     - 439 or 440 flops a chain in each tile, each chain shifted through by ``make scan-shift``. 101 to 4,205
+       flops a fabric chain, 67,284 scan flops in all, each chain shifted through by
+       ``make scan-shift-fabric`` (fabric-signoff-10)
    * - Shift
      - 10 ns on both ``clk`` and ``hclk``, about 42 us for the longest chain (specification, Scan)
    * - ``scan_en``
@@ -479,7 +478,7 @@ The strip's core-domain flops are stitched at the tails of chains 0 to 15, after
 chain pin is joined as in the RTL and the netlist's chain pins between tiles match the RTL (design review,
 finding L5). Each of these chains takes 684 to 687 strip flops (fabric-route-4). On the final top,
 ``make check-scan-exceptions`` finds the 128 tile chain inputs joined as in the RTL, 16 from the ``scan_in``
-ports and 112 from the previous tile (fabric-signoff-8).
+ports and 112 from the previous tile (fabric-signoff-10).
 
 Registers
 ---------
@@ -552,8 +551,8 @@ fixed. In ``shift`` the reference is chosen with every flop clocked. With the ki
 the timer passes no rising edge through a clock gate whose test enable is held at 1 (design review, finding
 R10), so the header of the ``shift`` view advises holding 1 on the flops' scan enables rather than on
 ``scan_en``. The block's Liberty covers ``func`` only, and ``shift`` is timed on the netlist and SPEF with the
-``shift`` view. The per-mode views of the final databases of tile-signoff-9 and fabric-signoff-8 were written
-by ``make tile-views-sdc fabric-views-sdc`` at commit 3a71fd7.
+``shift`` view. The per-mode views under ``handoff/`` are those of the final databases of tile-signoff-14 and
+fabric-signoff-10, written by ``make handoff-record`` at commit ce3f09d.
 
 Views of release 1.0.1
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -585,12 +584,13 @@ corner read -4.5 ps (flat-1), where sign-off of the top had read +2.0 ps with th
 and ``result_*`` 10 ps beyond their budget, so that the top's repairs leave that margin.
 
 On the final databases flat timing finds no negative slack in either mode at either corner, inside the tiles
-included (flat-3). The worst setup path, from ``reg_bus.middle_data[10]`` to a blocked-write counter, lies in
-the top and reads +12.4 ps flat against +13.3 ps in sign-off of the top (fabric-signoff-8). The worst hold,
-+1.3 ps at the fast corner, lies inside tile 1 (``hv_out_data[486]`` to ``write_bytes[56]``). The tile's
-own sign-off reads its worst hold at +0.1 ps, on a port path (tile-signoff-9). flat-3 gives no separate
-figure for the port paths into the tiles, so the 6.5 ps of flat-1 is the only measure on record of how far
-the view lies from flat timing there. The block's own Liberty is written in the same way at its ``clk`` and
+included (flat-8). The worst setup path ends in tile 0's ``input_tenant[1]`` register and reads +27.9 ps
+flat, where sign-off of the top reads its worst, +28.5 ps, on a staging read of tile 3 (fabric-signoff-10).
+The worst hold, +1.3 ps at the fast corner, lies inside tile 0 (``delay[6].data[113]`` to
+``delay[7].data[113]``). The tile's own sign-off reads its worst hold at +1.05 ps (tile-signoff-14). Release
+1.0's databases read +12.4 ps and +1.3 ps flat (flat-3). Neither flat run gives a separate figure for the port
+paths into the tiles, so the 6.5 ps of flat-1 is the only measure on record of how far the
+view lies from flat timing there. The block's own Liberty is written in the same way at its ``clk`` and
 ``hclk`` pins.
 
 Views of release 1.1
@@ -608,8 +608,10 @@ for an integrator:
   order of flops in a chain differs from release 1.0's (16 chains of 439 to 440 flops, as before, with the
   same inversion at each output).
 
-The top of release 1.1 is not yet built to its views, and the hand-off views under ``handoff/`` are still
-release 1.0.1's.
+The top of the present RTL is built on those views (fabric-route-7), and the hand-off views under
+``handoff/`` are those of tile-signoff-14's tile and fabric-signoff-10's top. 23 of the top's cells are SLVT,
+given by the ECO's swap round to paths within 28 ps of setup; the block's Liberty and netlist name them, and a
+flow that reads the block's netlist needs the kit's SLVT Liberty as well.
 
 Timing and clock reports
 ------------------------
@@ -693,7 +695,7 @@ under ``build/reports``.
      - the figures of all parts together
 
 The reports judge nothing against a limit, and the target fails, naming each one, when an input is missing
-or unread. ``make reports-record`` adds a run record of them under ``runs/``, as in reports-fabric-signoff-8.
+or unread. ``make reports-record`` adds a run record of them under ``runs/``, as in reports-fabric-signoff-10.
 
 Earlier releases
 ----------------
@@ -709,36 +711,30 @@ Open items
 
 The README (Status) gives the state of sign-off and every open item. For integration these matter most.
 
-- The top is not signed off. Its sign-off on the final database, fabric-signoff-8, ends SIGNOFF OPEN with 28
-  checks passed and one open row, the static IR drop, which stands in ``signoff/pending`` with a 'tool:'
-  reason. Sign-off's analysis draws each tile's whole current at the tile's centre line, where the
-  specification feeds the tile at the crossings of the top's M7 straps with its M6 straps (Supply). The
-  checks that stand in for that row pass on the same databases. The drop at every tile placement is at most
-  2.68% against 3% (ir-placement-4), and the top's own cells read 1.133% on VDD and 1.190% on VSS against
-  1.2% (``make ir-own-cells``, fabric-signoff-8). Flat timing and clock insertion pass (flat-3). The tile is
-  signed off (tile-signoff-9, SIGNOFF PASS).
-- Closed in release 1.0.1: release 1.0's top broke the limits at the tile's pins that release 1.0.1 adds
-  (Views of release 1.0.1). Each ``scan_in[k]`` entered at the middle of the south edge and its input buffer
-  drove tile 0's west pin over about 450 um, 460.4 to 1,132.1 ps of slew at the slow corner against 300 ps,
-  and each tile's ``rst_n`` pin, on a net that also feeds nine cells of the strip, saw 103.5 to 138.9 ps
-  against 75 ps (eco-1). The release 1.0.1 ECO puts 85 repeaters on those 24 nets: tile 0's ``scan_in`` pins
-  now see at most 31.0 ps (slow) and 15.0 ps (fast), the ``rst_n`` pins at most 29.3 and 14.8 ps, and every
-  other tile pin is as in release 1.0 (``make eco-tile-pins``, eco-2 and eco-3). Sign-off's electrical check with the
-  limited tile views passes 13 of 13 on the corrected top, whose sign-off ends OPEN on the IR row alone with
-  every goal of the ECO met (eco-signoff-5): the top's clock skew 103.5 ps and port skew 24.5 ps against
-  release 1.0's 104.5 and 25.0, setup +21.5 ps and hold +4.0 ps against +13.3 and +3.1, and the trunk's
-  spread at the tile clock pins 28.0 ps against 28.9 (eco-3). Release 1.0.1 (tag ``v1.0.1``) is the one to
-  integrate; its hand-off views are under ``handoff/``.
-- Pin change in release 1.1: ``scan_in[15:0]`` move from the middle of the south edge to its west end beneath
-  tile 0, and ``scan_out[15:0]`` to its east end beneath tile 7 (Placement and pins). ``scan_in[16]`` and
-  ``scan_out[16]`` stay beside chain 16's flops at the middle of the strip.
-- Hold margins at the fast corner are thin. The tile has +0.1 ps on a port path (``cfg_context[0]`` to
-  ``tables.key_applied[5]``, tile-signoff-9), the top has +3.1 ps on a staging word's copy between contexts
-  (fabric-signoff-8), and flat timing has +1.3 ps inside tile 1 (flat-3). Setup at the slow corner has
-  +6.1 ps in the tile and +13.3 ps at the top.
-- The trunk's arrival at the tile clock pins spreads over 28.9 ps at the slow corner in release 1.0 and 28.0 ps
-  in release 1.0.1, against the 30 ps that the specification allows between tile pins
-  (reports-fabric-signoff-8, eco-3). Release 1.0.1's top has VSS wires beside the trunk in the strip where
-  release 1.0 had signal wires (eco-3); a later change near the trunk must keep its neighbours as they are
-  or time the trunk again. Each stage's clock must match the
+- The top is not signed off. Its sign-off on the final database of the present RTL, fabric-signoff-10, ends
+  SIGNOFF OPEN with 29 checks passed and one open row, the static IR drop, which stands in
+  ``signoff/pending`` with a 'tool:' reason. Sign-off's analysis draws each tile's whole current at the
+  tile's centre line, where the specification feeds the tile at the crossings of the top's M7 straps with its
+  M6 straps (Supply). The checks that stand in for that row pass on the same databases. The drop at every
+  tile placement is at most 2.41% against 3% (ir-placement-7), and the top's own cells read 1.046% on VDD and
+  1.022% on VSS against 1.2% (``make ir-own-cells``, fabric-signoff-10). Flat timing and clock insertion pass
+  (flat-8). The tile is signed off (tile-signoff-14, SIGNOFF PASS).
+- ``hresetn`` may fall at any time and must rise on an ``hclk`` edge (Resets and boot); since commit a4cd302
+  it enters the fabric domain through one register, and the top of that RTL is the one above. Main is not
+  tagged: release 1.1 is deferred, and the hand-off views under ``handoff/`` are those of tile-signoff-14's
+  tile and fabric-signoff-10's top.
+- Closed in release 1.0.1 and in main: release 1.0's top broke the limits at the tile's pins (Views of release
+  1.0.1): each ``scan_in[k]`` drove tile 0's west pin over about 450 um, up to 1,132.1 ps of slew at the slow
+  corner against 300 ps, and each tile's ``rst_n`` pin saw up to 138.9 ps against 75 ps (eco-1). Release
+  1.0.1's ECO repaired them; main's top is placed and repaired on tile views that carry the limits, and
+  ``make tile-pins`` reads at most 235.8 ps on ``scan_in``, 123.9 ps on ``cfg_*`` and 35.4 ps on ``rst_n``
+  at the slow corner, every output at most 17.24 fF (fabric-signoff-10).
+- Pin change since release 1.0.1: ``scan_in[15:0]`` move from the middle of the south edge to its west end
+  beneath tile 0, and ``scan_out[15:0]`` to its east end beneath tile 7 (Placement and pins). ``scan_in[16]``
+  and ``scan_out[16]`` stay beside chain 16's flops at the middle of the strip.
+- Hold margins at the fast corner are thin. The tile has +1.05 ps (tile-signoff-14), the top +4.16 ps
+  (fabric-signoff-10), and flat timing +1.3 ps inside tile 0 (flat-8). Setup at the slow corner has +14.1 ps
+  in the tile and +28.5 ps at the top.
+- The trunk's arrival at the tile clock pins spreads over 3.7 ps at the slow corner (reports-fabric-signoff-10),
+  against the 30 ps that the specification allows between tile pins. Each stage's clock must match the
   insertion of its own tile, as described under Insertion at the key and result ports.

@@ -958,3 +958,43 @@ the fast corner, both in ps. Records of single runs are the other pages in this 
      - not routed again
      - not run
      - not measured
+   * - fabric-route-7
+     - 328a4af (RTL of a4cd302, SDC of ce024bc)
+     - fabric
+     - final database after the four ECO rounds; 0 router violations after 7 passes
+     - +12.7 (global route); -14.2 routed, 4 endpoints; +28.5 final
+     - -30.4 (routed); 0 final
+     - +5.3 (global route); +2.3 routed; +4.2 final
+     - 0 after 4 extra iterations
+     - 0 router violations
+     - 7,215.3 (cells of the top)
+   * - fabric-signoff-10
+     - ce3f09d
+     - fabric
+     - SIGNOFF OPEN: 29 checks passed, goals 4 of 4, open only on ir (``tool:`` row, 3.63% / 1.93%)
+     - +28.5
+     - 0
+     - +4.16
+     - 0
+     - 0
+     - 7,215.3 (cells of the top)
+   * - flat-8
+     - ce3f09d
+     - fabric with tiles
+     - flat timing and clock insertion, four sessions, PASS; insertion 498.4 to 528.8 ps (slow), skew 30.4 ps
+     - +27.9
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - not measured
+   * - ir-placement-7
+     - ce3f09d
+     - fabric with tiles
+     - static drop at each tile placement on the final databases, PASS, worst 2.41% (tile 0, VSS)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - not measured

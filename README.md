@@ -8,47 +8,46 @@ back at any byte position that the vector's tenant may write. The top holds an A
 300 MHz fabric clock, per-tenant table staging with a hitless commit to all tiles, and 48-bit counters of
 blocked writes. The process is ASAP7.
 
-![Routed top of the present RTL with its eight tiles after its ECO, metal layers (fabric-route-6)](runs/hvr_fabric.png)
+![Routed top of the present RTL with its eight tiles after its ECO, metal layers (fabric-route-7)](runs/hvr_fabric.png)
 
 ![Routed tile of release 1.1 after its ECO, metal layers (tile-signoff-14)](runs/hvr_tile.png)
 
 ## Targets and results
 
 Figures come from the runs named, each recorded in `runs/` with its commit. "Tile" figures are of one tile, which
-is the same in all eight placements. The tile at the present RTL (commit 5786d50) is signed off: tile-signoff-9,
-SIGNOFF PASS at commit 7eaca2c. The top is not signed off. Its whole sign-off on its final database,
-fabric-signoff-8 at commit bd124f0, ends SIGNOFF OPEN with 28 checks passed and one open row, the static IR drop,
-whose cause lies in the sign-off command's model of the tiles (see Status). Release 1.0.1 corrects the top by an
-ECO; the ECO's own configuration on the corrected top, eco-signoff-5 at commit bd1a6a5, ends SIGNOFF OPEN with
-30 checks passed and the same ir row open alone, every goal of the ECO met (see Release). Every other target
-below is met on the final databases of both levels. The table gives releases 1.0 and 1.0.1. Main has moved on
-since: release 1.1's tile and the top's new `hresetn` path (commit a4cd302) are given under Release 1.1, where
-the top of the present RTL is not yet built to its end.
+is the same in all eight placements. The table gives main: the tile of release 1.1, signed off in
+tile-signoff-14 (SIGNOFF PASS, 27 checks, at commit 3fcb7c1 with the tile flow of commit c3dce33), and the top
+of the present RTL (`hresetn` through one register, commit a4cd302), built from synthesis in fabric-route-7
+(commit 328a4af) and run through its whole sign-off in fabric-signoff-10 at commit ce3f09d. That run ends
+SIGNOFF OPEN: 29 checks pass, goals 4 of 4, and the one open row is the static IR drop at the tile instances,
+whose cause lies in the sign-off command's model of the tiles (a `tool:` row, see Status). The top is therefore
+not signed off. Every other target below is met on these databases. Releases 1.0 and 1.0.1 are given where
+they differ; the section Release keeps their figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Line rate of the peak workload | at least 800 Gb/s | 806.4 Gb/s, a vector out every cycle, 80 cycles after entry | bench `test=workload`, 0d7ab51 |
-| Tile cells | about 27,000 | 26,185 at synthesis (`TENANTS` = 6), 35,875 placed, about 9,000 of them hold buffers | synth-tenants, tile-signoff-9 |
-| Top's own cells | about 27,250 (the specification's corrected plan; first estimate 15,000) | 27,250 at synthesis, 38,726 placed of which 5,186 hold buffers | fabric-place-1, fabric-signoff-8 |
-| Tile utilization at the floorplan | 52% | 52.1%, outline 95 x 90.72 um; 62.4% final | tile-place-1, tile-signoff-9 |
+| Tile cells | about 27,000 | 26,185 at synthesis (`TENANTS` = 6), 28,833 placed, 1,616 of them hold cells (release 1.0: 35,875 and 8,666) | synth-tenants, tile-signoff-14 |
+| Top's own cells | about 27,250 (the specification's corrected plan; first estimate 15,000) | 27,313 at synthesis, 38,354 placed; 4,647 hold cells inserted (3,826 at the tree stage, 808 at global route, 13 in the ECO) | fabric-route-7, fabric-signoff-10 |
+| Tile utilization at the floorplan | 52% | 52.1%, outline 95 x 90.72 um; 56.7% final (release 1.0: 62.4%) | tile-place-1, tile-signoff-14 |
 | Channels between tiles | at most 10 um | 4.98 to 5.03 um | fabric-place-0 |
-| SLVT share | at most 32% of cells | 0% (LVT and RVT only) | tile-place-1 |
-| Tile setup and hold, both modes, slow and fast corners | no negative slack | setup +6.1 ps (func, SS), hold +0.1 ps (FF), extracted, 5% OCV | tile-signoff-9 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile-signoff-9, 7eaca2c |
-| Static IR drop of the tile at the peak workload | 1.2% per rail | 0.91% (6.35 mV, VSS) | tile-signoff-9 |
-| Clock inside the tile, slow corner | 280 ps insertion, 40 ps skew | 177.7 to 228.6 ps, skew 50.9 ps (flow's report); sign-off's mean arrival 239.4 ps, clock skew 39.9 ps | tile-signoff-9 |
-| Tile pins of the top's trunk, slow corner | 30 ps between pins | 28.9 ps between the earliest and latest tile clock pin (tiles 0 to 3 later than tiles 4 to 7); release 1.0.1: 28.0 ps | reports-fabric-signoff-8, aa1a370; reports-eco-signoff-5, bd1a6a5 |
-| Top setup and hold, both modes, slow and fast corners | no negative slack | setup +13.3 ps (func, SS), hold +3.1 ps (FF), extracted, 5% OCV; release 1.0.1: setup +21.5 ps, hold +4.0 ps | fabric-signoff-8, bd124f0; eco-signoff-5, bd1a6a5 |
-| Top routing, DRC, LVS, slew and load | no violation | 0 router violations after the route and each ECO round, DRC 0, LVS pass, electrical 13 of 13 (the tile's input pins are not judged by sign-off's slew check; see Status); release 1.0.1 the same, with the tile's pins judged | fabric-route-4, fabric-signoff-8; eco-signoff-5, bd1a6a5 |
-| Slew at the tiles' data pins and load at their outputs, at the top | the specification's limits: `rst_n` 75 ps, `cfg_*` 200 ps, other inputs 300 ps, outputs 40 fF | met in release 1.0.1: worst `scan_in` 31.0 ps, `rst_n` 29.3 ps, `cfg_*` 145.2 ps, `scan_en` 84.0 ps (with `scan_en` free), other inputs 36.1 ps (slow); outputs at most 22.57 fF; sign-off's electrical check judges them at the Liberty's limits, 13 of 13. Not met in release 1.0: tile 0's `scan_in` pins up to 1,132.1 ps, every `rst_n` 103.5 to 138.9 ps | eco-3 and eco-signoff-5, bd1a6a5; eco-1 |
-| Top sign-off | SIGNOFF PASS | not met: SIGNOFF OPEN, open only on ir (a `tool:` row), in release 1.0 (28 checks passed) and in release 1.0.1's ECO configuration (30 passed, every goal met: clock skew 103.5 ps and port skew 24.5 ps against release 1.0's 104.5 and 25.0) | fabric-signoff-8, bd124f0; eco-signoff-5, bd1a6a5 |
-| Clock insertion and skew from `clk` to every tile flop, both modes | 595 ps, 100 ps | PASS: slow 486.5 to 560.1 ps, skew 73.6 ps; fast 297.0 to 354.5 ps, skew 57.5 ps; release 1.0.1: slow 485.9 to 558.6 ps, skew 72.6 ps; fast 296.6 to 351.2 ps, skew 54.6 ps | flat-3, bd124f0; flat-7, bd1a6a5 |
-| Flat setup and hold of the fabric with eight routed tiles | no negative slack | PASS: setup +12.4 ps (func, slow), hold +1.3 ps (fast, inside tile 1), both modes; release 1.0.1: setup +21.5 ps, hold +1.3 ps | flat-3, bd124f0; flat-7, bd1a6a5 |
-| Static IR drop at each tile placement, top and tile together, at 1.25 times the peak workload | 3% per rail | 2.49% to 2.68% (worst tile 0, VSS) on the final databases, maps in `runs/`; release 1.0.1 the same | ir-placement-4, bd124f0; ir-placement-6, bd1a6a5 |
-| Static IR drop of the top at the peak workload (sign-off) | 1.2% per rail | 3.95% VDD, 2.09% VSS at the tile instances, where the analysis draws each tile's whole current (open, `tool:` row, read again with signoff 1.6d in ir-retry-1); the top's own cells 1.133% VDD, 1.190% VSS (`make ir-own-cells`); release 1.0.1 the same | fabric-signoff-8, bd124f0; eco-signoff-5, bd1a6a5 |
+| SLVT share | at most 32% of cells | 0.009%: 23 SLVT cells, all at the top from the ECO's swap round, of the fabric's 269,018 placed cells (RVT 70.040%, LVT 29.952%) | `make vt-share`, fabric-route-7 |
+| Tile setup and hold, both modes, slow and fast corners | no negative slack | setup +14.1 ps (func, SS), hold +1.05 ps (FF), extracted, 5% OCV | tile-signoff-14 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, goals 5 of 5 | tile-signoff-14, 3fcb7c1 |
+| Static IR drop of the tile at the peak workload | 1.2% per rail | 0.84% (VSS) | tile-signoff-14 |
+| Clock inside the tile, slow corner | 280 ps insertion, 40 ps skew | the tree stage fails above 280 ps; sign-off's mean arrival 233.0 ps, clock skew 25.1 ps, port skew 13.7 ps | tile-signoff-14 |
+| Tile pins of the top's trunk, slow corner | 30 ps between pins | 3.7 ps between the earliest and latest tile clock pin (269.4 to 273.0 ps, both modes); release 1.0: 28.9 ps | reports-fabric-signoff-10, 7b446a4 |
+| Top setup and hold, both modes, slow and fast corners | no negative slack | setup +28.5 ps (func, SS), hold +4.16 ps (FF), extracted, 5% OCV; release 1.0: +13.3 / +3.1 ps, release 1.0.1: +21.5 / +4.0 ps | fabric-signoff-10, ce3f09d |
+| Top routing, DRC, LVS, slew and load | no violation | 0 router violations after the route and each ECO round, DRC 0, LVS pass, electrical 13 of 13 with every tile pin judged at its Liberty limit | fabric-route-7, fabric-signoff-10 |
+| Slew at the tiles' data pins and load at their outputs, at the top | the specification's limits: `rst_n` 75 ps, `cfg_*` 200 ps, other inputs 300 ps, outputs 40 fF | PASS (slow): worst `scan_in` 235.8 ps, `cfg_*` 123.9 ps, `rst_n` 35.4 ps, `scan_en` 94.5 ps (left free), other inputs 33.6 ps; outputs at most 17.24 fF. Not met in release 1.0 (tile 0's `scan_in` up to 1,132.1 ps, `rst_n` up to 138.9 ps), repaired in release 1.0.1 | `make tile-pins` on fabric-route-7; eco-1 |
+| Top sign-off | SIGNOFF PASS | not met: SIGNOFF OPEN, 29 checks passed, goals 4 of 4, open only on ir (a `tool:` row); clock skew 81.6 ps, port skew 8.5 ps. Releases 1.0 and 1.0.1 the same verdict | fabric-signoff-10, ce3f09d |
+| Clock insertion and skew from `clk` to every tile flop, both modes | 595 ps, 100 ps | PASS: slow 498.4 to 528.8 ps, skew 30.4 ps; fast 302.6 to 328.1 ps, skew 25.5 ps; release 1.0: slow 486.5 to 560.1 ps, skew 73.6 ps | flat-8 (fabric-signoff-10); flat-3 |
+| Flat setup and hold of the fabric with eight routed tiles | no negative slack | PASS: setup +27.9 ps (func, slow), hold +1.3 ps (fast, inside tile 0), both modes; release 1.0.1: +21.5 / +1.3 ps | flat-8 (fabric-signoff-10); flat-7 |
+| Static IR drop at each tile placement, top and tile together, at 1.25 times the peak workload | 3% per rail | 2.31% to 2.41% (worst tile 0, VSS) on the final databases, maps in `runs/`; release 1.0: 2.68% | ir-placement-7 (fabric-signoff-10); ir-placement-4 |
+| Static IR drop of the top at the peak workload (sign-off) | 1.2% per rail | 3.63% VDD, 1.93% VSS at the tile instances, where the analysis draws each tile's whole current (open, `tool:` row, tried again with signoff 1.6d); the top's own cells 1.046% VDD, 1.022% VSS (`make ir-own-cells`) | fabric-signoff-10, ce3f09d |
 | Static IR drop of the top at the tiles' feed points, 1.0 times the workload | 1.2% per rail | 1.11% VDD, 1.00% VSS (floorplan, top's own cells not drawing) | fabric-grid-probe-1, 776f2d7 |
-| Tile routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass | tile-signoff-9 |
-| Scan shift through every chain | every chain shifts its traced length | tile 16 chains of 439 to 440 flops; fabric 17 chains of 100 to 4,205 flops (67,283 scan flops); both final databases | make scan-shift, make scan-shift-fabric, fabric-signoff-8 |
+| Tile routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass | tile-signoff-14 |
+| Scan shift through every chain | every chain shifts its traced length | tile 16 chains of 439 to 440 flops; fabric 17 chains of 101 to 4,205 flops (67,284 scan flops); both final databases | `make scan-shift-fabric`, fabric-signoff-10 |
 | Tile latency, header in to key out, result in to header out | at most 4 and 4 cycles | 3 and 2, by RTL assertion | bench |
 
 RTL freeze: the RTL of commit 71b6c41 was frozen. Three changes have been made since, each with its reason. Two
@@ -65,44 +64,44 @@ check-reset-pin`, reset-pin-1). The tile's RTL is unchanged by it.
 
 Closed: the specification and interface, the RTL at full size with `TENANTS` = 6, the self-checking bench
 (12 runs, all passing; mutants caught 30 of 30 and 19 of 20 control mutants at the top, 30 of 30 and 20 of 20
-at the tile), and the tile at the present RTL, SIGNOFF PASS in tile-signoff-9 (release 1.0, commit 7eaca2c, 26
-checks) and in tile-signoff-14 (release 1.1, commit 3fcb7c1, 27 checks, its pin limits met).
+at the tile), and the tile of release 1.1, SIGNOFF PASS in tile-signoff-14 (commit 3fcb7c1, 27 checks, goals 5
+of 5, its pin limits met; release 1.0's tile: tile-signoff-9).
 
-The top is built on the signed-off tile's own views (fabric-route-4) and completed by a four-round ECO
-(`make fabric-eco`, records in `runs/fabric-route-4.rst`). Its whole sign-off, fabric-signoff-8 (commit
-bd124f0, recorded in `runs/signoff.csv`), passes every check but ir, including equiv and rtl with the scan
-chains stitched as the RTL joins the tiles, DRC, LVS and slack at every mode and corner. On the same
-databases flat timing and clock insertion pass (flat-3), as do the scan checks, scan shift through all
-17 chains, the drop at each tile placement (ir-placement-4) and the drop of the top's own cells.
+The top of the present RTL (fabric-route-7) is built from synthesis on the signed-off tile's views and
+completed by the four-round ECO (`make fabric-eco`): repair at both corners, setup at the slow corner, a swap
+round that gives the cells on paths within 28 ps of setup their lower-threshold twins (RVT to LVT, then LVT to
+SLVT on paths that are still within it; no wire changes), and a repeater round. Its whole sign-off,
+fabric-signoff-10 (commit ce3f09d, recorded in `runs/signoff.csv`), passes every check but ir, including equiv
+and rtl, gatesim, DRC, LVS, slack at every mode and corner, crossings (with `hresetn` listed under its reason)
+and the goals. On the same databases flat timing and clock insertion pass (flat-8), as do the tile pins, the
+scan exceptions, scan shift through all 17 chains, the four-state reset run, the drop at each tile placement
+(ir-placement-7), the drop of the top's own cells and the SLVT share.
 
-Margins are thin: hold +0.1 ps in the tile and +3.1 ps at the top at the fast corner (+1.3 ps flat), setup
-+6.1 ps in the tile and +13.3 ps at the top, the trunk's spread 28.9 ps against 30 ps, and the top's own cells
-1.190% against 1.2% on VSS.
+Margins are thin in hold: +1.05 ps in the tile and +4.16 ps at the top at the fast corner, +1.3 ps flat
+(inside tile 0). Setup: +14.1 ps in the tile, +28.5 ps at the top, +27.9 ps flat.
 
 Open:
 
-- The top is not signed off. Sign-off's drop at the tile instances is 27.7 mV on VDD and 14.7 mV on VSS (3.95%
-  and 2.09% against 1.2%, fabric-signoff-8). fabric-grid-probe-1 showed that the analysis draws each tile's
-  whole current at the tile's centre line, and that no grid within the deck's width and spacing rules reaches
-  1.2% that way. With each tile drawn at its feed points the same grid drops 1.11% and 1.00%. The row stands in
-  `signoff/pending` with a `tool:` reason. `make ir-placement` stands in for the tile placements (2.68% at
-  1.25 times the workload, limit 3%), and `make ir-own-cells` reads the top's own cells from sign-off's voltage
-  files (1.133% VDD, 1.190% VSS, limit 1.2%).
-- Release 1.0 hands off the top with tile pins over their limits: the 16 `scan_in` pins of tile 0 reach
-  1,132.1 ps of slew at the slow corner (limit 300 ps) over about 450 um of unbuffered wire from the ports at
-  the middle of the south edge, and the `rst_n` pins of all eight tiles 103.5 to 138.9 ps (limit 75 ps)
-  (eco-1). Repaired in release 1.0.1 (Release): every tile pin within its limit, judged by sign-off at the
-  tile's Liberty limits and by `make tile-pins` with `scan_en` free, with no margin of release 1.0 given
-  away (eco-signoff-5, flat-7).
+- The top is not signed off. Sign-off's drop at the tile instances is 25.4 mV on VDD and 13.5 mV on VSS (3.63%
+  and 1.93% against 1.2%, fabric-signoff-10, tried again with signoff 1.6d). fabric-grid-probe-1 showed that
+  the analysis draws each tile's whole current at the tile's centre line, and that no grid within the deck's
+  width and spacing rules reaches 1.2% that way. With each tile drawn at its feed points the same grid drops
+  1.11% and 1.00%. The row stands in `signoff/pending` with a `tool:` reason. `make ir-placement` stands in for
+  the tile placements (2.41% at 1.25 times the workload, limit 3%, ir-placement-7), and `make ir-own-cells`
+  reads the top's own cells from sign-off's voltage files (1.046% VDD, 1.022% VSS, limit 1.2%).
 - One control mutant survives at the top, `reg_bus.gen_side[1].far_gate.enable` held at 1
   (`hvr_reg_bus.sv:137`). The specification (Top) gives why no input at the ports can show that clock gate.
+- The locked bench drops `hresetn` just after an edge, so no simulation shows the register's metastability;
+  `make check-reset-pin` and the 1,333 ps bound on the register's paths stand for it, and sign-off's crossing
+  check takes the `hresetn` entry on its written reason.
+- Release 1.0 handed off the top with tile pins over their limits (tile 0's `scan_in` up to 1,132.1 ps, every
+  `rst_n` 103.5 to 138.9 ps, eco-1); release 1.0.1 repaired them, and main's top meets them by construction.
 
-## Release 1.1 (in progress)
+## Release 1.1 (deferred)
 
 Release 1.1 removes the hold buffers, area and power of release 1.0 at their causes and rebuilds both
-levels; it is not tagged. The machine was replaced before this session, so both levels were rebuilt from
-synthesis. Its tile is signed off; its top, on the present RTL, is routed and through its ECO, not signed off.
-Figures from the records named, at the commits they give.
+levels. It is deferred and not tagged; main holds its tile and the top of the present RTL. Figures from the
+records named, at the commits they give.
 
 Tile, SIGNOFF PASS (tile-signoff-14, commit c3dce33's flow, 27 checks, goals 5 of 5, recorded in `runs/signoff.csv`):
 
@@ -139,39 +138,42 @@ What changed, at its cause (flow `flow/tile/post_cts.tcl`, `flow/tile/clock_bala
   repairs to 1 ps: timed at the limit slews it had read +0.1 ps where sign-off read -3.7 ps (tile-signoff-12),
   and with no margin sign-off read +0.096 ps against the goal of +0.1 ps (tile-signoff-13).
 
-Top, on the present RTL (commit a4cd302's `hresetn` path) and the flow of commit 65b06df (fabric-route-6):
+Top, on the present RTL (commit a4cd302's `hresetn` path), the SDC of commit ce024bc and the flow of commit
+328a4af (fabric-route-7, fabric-signoff-10):
+
+| Figure | Main | Release 1.0 (fabric-signoff-8) |
+|---|---|---|
+| Placed cells; hold cells inserted | 38,354; 4,647 (3,826 tree stage, 808 global route, 13 ECO) | 38,726; 5,186 |
+| Power at the peak workload (TT): whole fabric; the top's own | 238.24 mW; 7.57 mW | 258.42 mW; 7.7 mW |
+| Setup / hold WNS, extracted | +28.5 ps (SS) / +4.16 ps (FF) | +13.3 / +3.1 ps |
+| Clock skew, port skew (SS); trunk spread at the tile clock pins | 81.6 ps, 8.5 ps; 3.7 ps | 104.5 ps, 25.0 ps; 28.9 ps |
+| Flat setup / hold; insertion to the tile flops (slow) | +27.9 / +1.3 ps; 498.4 to 528.8 ps, skew 30.4 ps | +12.4 / +1.3 ps; 486.5 to 560.1 ps, skew 73.6 ps |
+| Drop at the worst tile placement (1.25 times the workload) | 2.41% | 2.68% |
 
 - The tree builder's spacing rule is taken off root nets shorter than 25 um: on one placement, global route
   needed 32 extra iterations with the rule and 4 without, for 4% less wire and the same slack (fabric-grt-6,
   fabric-grt-7). 787 of the 824 nets in the first overflow report were the staging words' clock trees.
-- Tree stage +6.3 / +1.6 ps (estimate) and 3,826 HB hold cells; global route 4 extra iterations, no overflow,
-  +12.7 / +5.3 ps and 808 hold cells (the pass's bound of 2% of the cells); detailed route 0 violations after
-  7 passes (57 minutes on 14 threads); routed, each corner's extraction: setup -14.3 ps on 4 endpoints (tile
-  3's staging reads), hold +2.3 ps. Release 1.1's previous top (fabric-route-5): -131.5 ps on 21 endpoints.
-- The ECO's first round (both corners, extracted wires) opened at -14.3 / +2.3 ps, as the routed report reads,
-  added or resized 22 cells and left -1.9 / +19.2 ps; its setup round read +6.5 ps with no cell changed; its
-  swap round put 47 cells on their LVT twins, and the final database reads +14.7 / +4.2 ps on each corner's
-  extraction (fabric-route-6). A part of sign-off on it, 13 checks (timing at every mode and corner,
-  crossings, electrical, routing, structure), passed: setup +14.7 ps, hold +4.17 ps, clock skew 82.1 ps, port
-  skew 8.6 ps, 38,354 placed cells (fabric-signoff-9, SIGNOFF PARTIAL). Setup misses the release's goal of
-  +21.5 ps; the rest of sign-off (equiv, rtl, gatesim, drc, lvs, power, ir, goals) and the views are not done.
-- The SDC of that run named the `hresetn` register by a name that synthesis does not keep, so the flow left
-  out the 1,333 ps bound on its paths (warning STA-0349); commit ce024bc names the instance, and this top has
-  not been timed with the bound.
-- The top was built on the tile's views of tile-build-12 (copied aside), since the tile's hold round was
-  redone twice while the top ran; those views differ from tile-signoff-14's only by the hold cells of the last
-  two hold rounds (9 cells, on input paths inside the tile). Its ECO's final GDS merges the final tile's GDS.
+- fabric-route-7: tree stage +6.3 / +1.6 ps (estimate); global route 4 extra iterations, no overflow, +12.7 /
+  +5.3 ps; detailed route 0 violations after 7 passes (45 minutes on 14 threads), -14.2 ps on 4 endpoints
+  (tile 3's staging reads) and +2.3 ps hold, each corner's extraction.
+- ECO: the first round added or resized 21 cells (-2.2 / +19.2 ps after it); the setup round changed none
+  (+5.2 ps); the swap round put 84 cells on their LVT twins (+13.9 ps) and then 23 on their SLVT twins
+  (+28.5 ps), no wire changed; the final database reads +28.5 / +4.2 ps. The SLVT step was judged first on
+  fabric-route-6's database, whose swap round had stopped at +14.7 ps on a path of LVT cells only
+  (fabric-swap-trial-1).
+- The release's goals at the top: setup and hold no worse than release 1.0.1's (+21.5 / +4.0 ps), met; at most
+  2,000 hold cells, not met (4,647; the chains stay stitched by location, fabric-cts-4,
+  fabric-restitch-probe-1).
 
 Open in release 1.1:
 
-- The top's ECO, views, hand-off views and sign-off (with its ir `tool:` row tried again), flat timing, clock
-  insertion, the tile pins, the drop at each placement and the top's own cells, on the present RTL.
-- The top's hold-cell goal (at most 2,000): 3,826 + 808 in fabric-route-6; the chains stay stitched by
-  location (fabric-cts-4, fabric-restitch-probe-1).
-- F3 budget: the tile keeps its -20 ps header and scan budget; neighbour-offsets-1 (previous top, global
-  route) put the worst neighbouring pair at 20.5 ps slow.
-- The stage reports now read each corner's extraction; the tile's final report still reads hold with both
+- The top's hold-cell goal (above) and the F3 budget: the tile keeps its -20 ps header and scan budget;
+  neighbour-offsets-1 (an earlier top, global route) put the worst neighbouring pair at 20.5 ps slow.
+- The stage reports read each corner's extraction; the tile's final report still reads hold with both
   corners loaded (-3.7 ps on tile-signoff-13's tile, where the fast corner alone read +0.1 ps).
+- `make signoff` from an empty build folder has not been run for release 1.1, so it is not tagged; both
+  levels here were built stage by stage, the top on a copy of the tile's views (`FABRIC_TILE_VIEWS`) equal
+  to `build/tile/views`.
 
 ## Release
 
@@ -240,11 +242,14 @@ its sign-off and its own checks.
 
 ## Earlier releases
 
-Releases 1.0 and 1.0.1 are rebuilt from their tags with the targets that their own trees name. After
-`git checkout v1.0` or `git checkout v1.0.1`, `make signoff` builds that release from a clean checkout and runs
-its sign-offs and own checks. In release 1.0.1 it builds release 1.0 first and then runs the ECO on its top
-(`make eco-release`), and `make handoff-views` writes that release's hand-off views. The main branch builds
-release 1.1 alone, on tile views that carry the limits at the tile's pins, so its top needs no ECO.
+Releases 1.0 and 1.0.1 are rebuilt from their tags with the targets that their own trees name: `v1.0` is
+commit 5f55780 and `v1.0.1` commit 1cab221. After `git checkout v1.0` or `git checkout v1.0.1`, `make signoff`
+builds that release from a clean checkout and runs its sign-offs and own checks. In release 1.0.1 it builds
+release 1.0 first and then runs the ECO on its top (`make eco-release`), and `make handoff-views` writes that
+release's hand-off views. Release 1.0.1's ECO scripts (`eco/`, `mk/eco.mk`) run at commit 1cab221 and are not
+in main, which no longer needs them. The main branch builds release 1.1's tile and the present top alone, on
+tile views that carry the limits at the tile's pins, so its top needs no ECO of that kind; the `hresetn`
+change of commit a4cd302 was taken through a new run of the top (fabric-route-7), with no ECO patch.
 
 ## Layout of the repository
 
@@ -274,12 +279,13 @@ The project needs the tools of this machine: OpenROAD and OpenROAD-flow-scripts 
 | `make tile-place`, `make fabric-place` | a level through placement, scan chains stitched |
 | `make tile-route`, `make fabric-route` | a level to its routed database and GDS (`routed.odb`; the tile's ECO writes `final.odb`) |
 | `make tile-eco` | the tile's ECO on its routed database in two stages: at the slow corner alone, clock sinks far from their leaf moved to a nearer leaf, clock gates whose enable misses setup swapped to LVT, a repair round if setup still misses; then at the fast corner alone, hold repaired where it misses; the final database and GDS |
-| `make fabric-eco` | the top's ECO on its routed database in four rounds: repair at both corners, setup at the slow corner, RVT cells swapped to their LVT twins on paths near setup or slew limits (no wire changed), and repeaters off their nets' path placed again; the changed nets routed again, the final database and GDS |
+| `make fabric-eco` | the top's ECO on its routed database in four rounds: repair at both corners, setup at the slow corner, RVT cells swapped to their LVT twins on paths within 28 ps of setup or near the slew limit and then LVT cells to their SLVT twins on paths still within it (no wire changed), and repeaters off their nets' path placed again; the changed nets routed again, the final database and GDS |
 | `make views` | the hand-off views of both levels: GDS, LEF, Liberty for each corner, netlist, SPEF, and SDC for `func` and for `shift`, under `build/tile/views` and `build/fabric/views` |
 | `make reports`, `make reports-record` | timing and clock reports per level, mode and corner from the sign-off runs and the flat run, whole under `build/reports`, and a short excerpt in `runs/` |
 | `make signoff` | both levels of release 1.1 from a clean checkout to their views and hand-off views, the sign-off command on each, then the project's own checks below (`make signoff-own-checks`) |
 | `make scan-shift`, `make scan-shift-fabric` | a pattern through every scan chain of the routed tile and the routed fabric |
 | `make reset-four-state` | the four-state reset simulation in Icarus |
+| `make vt-share` | the share of each threshold flavour among the placed cells of the top and its eight tiles, from the views' netlists, against 32% SLVT |
 | `make check-reset-pin` | where `hresetn` reaches state in the top's elaborated RTL: only the register that samples it, and the bus outputs that it forces |
 | `make flat-timing`, `make clock-insertion` | setup and hold of the fabric flat with all eight tiles, and clock insertion and skew from `clk` to every tile flop, in both modes at both corners (`-j 4` runs the four sessions side by side) |
 | `make check-scan-exceptions` | the structure that the scan-port multicycles rest on, on the final layouts of both levels: chain inputs reach only scan inputs and the tiles' chain inputs, scan enables come from `scan_en`, chain outputs come from scan flops, and every tile chain pin is joined as in the RTL |
