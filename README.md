@@ -274,7 +274,7 @@ The project needs the tools of this machine: OpenROAD and OpenROAD-flow-scripts 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: lock, design, bench, coverage and mutants at both levels, early sign-off of both levels, the tile through global placement, the floorplan, scan and reset checks and the failing cases of the project's own checks (11 steps, about 15 minutes at commit 1d380e4, on a clean clone with an empty HOME, beside the top's ECO) |
+| `make ci` | the test command, run by `.ci/run`: lock, design, bench, coverage and mutants at both levels, early sign-off of both levels, the tile through global placement, the floorplan, scan and reset checks and the failing cases of the project's own checks (11 steps, about 16 minutes at commit 7b446a4, on a clean clone with an empty HOME) |
 | `make lint`, `make bench` | Verilator lint, and every bench run as the sign-off command runs it |
 | `make tile-place`, `make fabric-place` | a level through placement, scan chains stitched |
 | `make tile-route`, `make fabric-route` | a level to its routed database and GDS (`routed.odb`; the tile's ECO writes `final.odb`) |
