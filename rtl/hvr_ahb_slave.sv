@@ -101,8 +101,10 @@ module hvr_ahb_slave
     end
   end
 
+  // A read's answer is loaded only while the registered reset is low: at the first edge after hresetn
+  // rises a new transfer is taken, and a cut read's answer must not be loaded there.
   always_ff @(posedge hclk) begin
-    if (~clear & pending & ~core_in_reset & response & ~request_write) begin
+    if (~fabric_reset & pending & ~core_in_reset & response & ~request_write) begin
       read_data <= response_data;
     end else begin
       read_data <= '0;

@@ -34,6 +34,7 @@ module hvr_reg_bridge (
   logic request_toggle;
   logic acknowledge_fabric;
   logic outstanding;
+  logic confirming;
   logic accept;
   logic payload_clk;
   logic [11:2] payload_address;
@@ -108,18 +109,31 @@ module hvr_reg_bridge (
   end
 
   // fabric half
+  // The payload loads at the edge that ends the access's first data-phase cycle. hresetn can have fallen
+  // before that edge, and the master in reset then drives other data, which only the reset register's
+  // sample at that edge shows. A read toggles its request at once; a write toggles it one edge later, and
+  // only if that sample was high, since fabric_half_reset, which holds the registered reset, clears
+  // confirming first. The slave's context check on hwdata only lets a write reach this half, so it is
+  // confirmed here too.
   assign accept = request & ~outstanding & ~fabric_half_reset;
-  assign response = outstanding & (acknowledge_fabric == request_toggle);
+  assign response = outstanding & ~confirming & (acknowledge_fabric == request_toggle);
 
   // the toggle is cleared only once the core half is known to ignore it
   always_ff @(posedge hclk) begin
     if (fabric_half_reset) begin
       outstanding <= 1'b0;
+      confirming <= 1'b0;
       if (core_reset_fabric | (fabric_reset_flag & fabric_reset_echo & ~fabric_reset)) begin
         request_toggle <= 1'b0;
       end
     end else if (accept) begin
       outstanding <= 1'b1;
+      confirming <= request_write;
+      if (~request_write) begin
+        request_toggle <= ~request_toggle;
+      end
+    end else if (confirming) begin
+      confirming <= 1'b0;
       request_toggle <= ~request_toggle;
     end else if (response) begin
       outstanding <= 1'b0;
