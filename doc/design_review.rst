@@ -403,3 +403,28 @@ Asynchronous fall of ``hresetn``
        ``test=min_reset`` of the bench, whose falls come just after an edge and cannot show metastability;
        the top of this RTL timed with the 1,333 ps bound, setup +28.5 ps (fabric-signoff-10)
      - fixed in the RTL
+   * - A2
+     - With the register, the bridge still loaded the payload and toggled the request at the edge that ends a
+       write's first data-phase cycle, and only learned of a fall in that cycle after the edge. A master in
+       reset drives IDLE and its reset data, so a write cut there was carried out with that data: a staging
+       word took a value that software never wrote, and a cut ``COMMIT`` of context 3 committed context 4.
+       The slave's context check read the same ``hwdata``.
+     - The bridge loads the payload at that edge as before, and toggles a write's request one edge later,
+       only if the register sampled the pin high at the load; the registered reset clears the write first
+       otherwise. Reads toggle at the load. A write's worst-case answer grows by one ``hclk`` period, to
+       6h + 11c (8 wait states at the nominal periods). A fall in the setup window of the load edge that the
+       register resolves as high lets the write go with the data loaded there, which is its own as long as
+       the master's reset reaches ``hwdata`` later than the pin reaches the register; no test can show that
+       case (specification, Resets).
+     - ``test=fabric_reset`` of the bench: writes and ``COMMIT`` writes cut in their first data-phase cycle
+       while the master drives other data, each word read back before it is written again; fails on the RTL
+       before the mend (a staging word read back the data driven after the fall)
+     - fixed in the RTL
+   * - A3
+     - A read waiting for the core domain, cut by a one-cycle ``hresetn``, got its acknowledge in the cycle
+       after the rise. The slave loaded that answer at the next edge, where a new transfer was taken and so
+       held its clear low, and ``hrdata`` carried the cut read's data in the new transfer's first wait state.
+     - The slave loads a read's answer only while the registered reset is low, not under its clear.
+     - ``test=fabric_reset``: a one-cycle ``hresetn`` at each cycle of a read's wait, then a read at the
+       first edge after the rise; fails with only A2 mended (``hrdata`` nonzero in a wait state)
+     - fixed in the RTL

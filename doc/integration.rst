@@ -336,10 +336,7 @@ At the nominal periods h is exactly 4c, so a ``clk`` slower than nominal with ``
 needs more than 9 ``hclk`` cycles between two ``hresetn`` pulses.
 
 Either reset alone, or both together, may be applied at any time, also in the middle of traffic or of a
-register access, and the interface page (Reset) gives what each does. A write in its data phase when
-``hresetn`` falls, if carried out, takes the ``hwdata`` that the block samples at the ``hclk`` edge that ends
-that cycle, so a master that changes ``hwdata`` on its own reset before that edge can have its last write
-carried out with other data; keep ``hwdata`` until that edge. While ``hresetn`` is low the master drives
+register access, and the interface page (Reset) gives what each does. While ``hresetn`` is low the master drives
 IDLE, as AHB-Lite requires. The boot order is as follows.
 
 #. Bring up the supply, then start ``clk`` and ``hclk``.

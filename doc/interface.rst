@@ -172,9 +172,9 @@ pipeline stages, the same number for every tile, so that the whole core domain l
    * - ``hresetn`` low
      - ``hreadyout`` is high, ``hresp`` low and ``hrdata`` zero in every such cycle, from the fall on, and the
        slave is idle from at most two ``hclk`` periods after the fall. The core half of the register bridge
-       is reset too. An access in progress when ``hresetn`` falls is carried out once or not at all, and one
-       that a commit still holds 2h + 3c (9.2 ns) after the fall is cancelled. A commit already started runs
-       to its end. Staging, contexts and counters keep their values
+       is reset too. An access in progress when ``hresetn`` falls is carried out once, with its own address
+       and data, or not at all, and one that a commit still holds 2h + 3c (9.2 ns) after the fall is
+       cancelled. A commit already started runs to its end. Staging, contexts and counters keep their values
    * - ``hresetn`` rises
      - a transfer whose address phase is sampled at the first ``hclk`` edge after ``hresetn`` rises is served.
        It is answered with ERROR if the core domain is in reset, as in any other cycle
@@ -200,7 +200,8 @@ slave serves one transfer at a time. A taken transfer is answered in one of two 
   after one wait state (``hreadyout`` low, ``hresp`` low), also with no effect.
 - OKAY, after wait states, once the core domain has carried out the access. ``hrdata`` is valid in the cycle in
   which ``hreadyout`` rises, and is zero after a write. An access that no commit holds and no reset meets is
-  answered at most 5h + 11c after its address phase, which is at most 7 wait states at the nominal periods.
+  answered at most 5h + 11c after its address phase if it is a read and 6h + 11c if it is a write, which is at
+  most 7 and 8 wait states at the nominal periods.
 
 ``hrdata`` is zero in every cycle without a read response. ``hwdata`` is sampled in the data phase.
 

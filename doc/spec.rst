@@ -224,8 +224,9 @@ Top
      - ``hvr_reg_bridge``
      - both
      - one access outstanding. The fabric half toggles a request and holds address, write flag and data
-       until the core half toggles the acknowledge, which holds the read data. Each toggle crosses by a
-       two-flop synchronizer
+       until the core half toggles the acknowledge, which holds the read data. A write's request toggles
+       one ``hclk`` edge after its data is loaded, once the ``hresetn`` register shows the pin high at the
+       load. Each toggle crosses by a two-flop synchronizer
    * - Register bus
      - ``hvr_reg_bus``
      - core
@@ -256,15 +257,19 @@ Every register that software reaches is in the core domain, so the register brid
 that crosses between the clocks.
 
 An access that no commit holds and no reset meets is answered at most 5h + 11c after the ``hclk`` edge that
-samples its address phase, where c and h are the periods of ``clk`` and ``hclk`` (Clocks and modes). Each
-crossing counts three periods of the receiving clock, one of them for a metastable first stage.
+samples its address phase if it is a read, and 6h + 11c if it is a write, where c and h are the periods of
+``clk`` and ``hclk`` (Clocks and modes). Each crossing counts three periods of the receiving clock, one of them
+for a metastable first stage.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Worst case
-   * - the fabric half toggles the request and loads the payload, with ``hwdata`` from the data phase
+   * - the fabric half loads the payload, with ``hwdata`` from the data phase, and toggles a read's request
+     - 1h
+   * - a write's request toggles at the next edge, once the ``hresetn`` register has sampled the pin high at
+       the load (writes only)
      - 1h
    * - request seen in the core domain
      - 3c
@@ -278,8 +283,9 @@ crossing counts three periods of the receiving clock, one of them for a metastab
    * - the slave's response register, ``hreadyout`` high
      - 1h
 
-At the nominal periods the sum is 25.8 ns, 7.75 ``hclk`` periods, so ``hreadyout`` rises at the seventh ``hclk``
-edge after the address phase at the latest, after at most 7 wait states.
+At the nominal periods the sum is 25.8 ns for a read, 7.75 ``hclk`` periods, so ``hreadyout`` rises at the
+seventh ``hclk`` edge after the address phase at the latest, after at most 7 wait states. For a write it is
+29.2 ns, 8.75 periods: the eighth edge at the latest, after at most 8 wait states.
 
 The data registers of staging have no reset. Each staging word therefore has a written flag, which a core
 reset clears and a write sets. A word whose flag is clear reads as zero and is committed as zero.
@@ -527,13 +533,23 @@ slave takes there wins over it, so the transfer sampled at the first edge after 
 While ``hresetn`` is low, ``hreadyout`` is high, ``hresp`` low and ``hrdata`` zero, driven from the pin without a
 clock edge, and the register holds them so in the cycle after the last edge that samples the pin low. The
 registered reset reaches the slave and the bridge at most 2h after the fall: the first edge after the fall
-may leave the register metastable, and the second samples the level cleanly. Until then an access in progress
-continues: the bridge takes it whole, address, write flag and data, or not at all, since nothing that loads
-its payload or toggles its request reads the pin. F_req is set at the same edge and reaches the core domain at
-most 3c later, so a register access that a commit still holds 2h + 3c = 9.2 ns after ``hresetn`` falls is
-cancelled. The core half also clears the register bus when F_req arrives, so an access
-already on the bus is carried out only if it reaches its register first. An access in progress when
-``hresetn`` falls is therefore carried out once or not at all.
+may leave the register metastable, and the second samples the level cleanly. Nothing that loads the bridge's
+payload or toggles its request reads the pin, so the bridge takes an access whole, address, write flag and
+data, or not at all. A master in reset drives IDLE and its reset data on ``hwdata``, so a write's data
+belongs to it only if the pin was high at the edge that loads it. The bridge therefore toggles a write's
+request one edge after the load, and only if the register sampled the pin high at the load edge; otherwise
+the registered reset clears the write before it toggles. A read toggles at the load, since its data comes
+from the core domain. The slave's check of a ``COMMIT`` write's context reads ``hwdata`` at the load edge
+too; it can only stop a write or pass it to the bridge, which then confirms it. A fall inside the setup
+window of the load edge that the register resolves as high lets the write go with the data loaded at that
+edge, which is its own as long as the master's reset reaches ``hwdata`` later than the pin reaches the
+register. The slave loads a read's answer only while the registered reset is low, so a read cut by a reset
+of one cycle does not put its answer on ``hrdata`` in the wait states of the transfer taken at the first edge
+after the rise. F_req is set as the registered reset reaches the bridge, at most 2h after the fall, and
+reaches the core domain at most 3c later, so a register access that a commit still holds 2h + 3c = 9.2 ns
+after ``hresetn`` falls is cancelled. The core half also clears the register bus when F_req arrives, so an
+access already on the bus is carried out only if it reaches its register first. An access in progress when
+``hresetn`` falls is therefore carried out once, with its own address and data, or not at all.
 
 While the core domain is in reset, every access is answered with ERROR. This holds also for the transfer
 sampled at the first ``hclk`` edge after ``hresetn`` rises. The interface page calls that transfer served,
@@ -1273,7 +1289,8 @@ Derived figures
      - address phase sampled max(12c + 7h - L, 8c + 3h) or more after the rise of a reset of length L: 28.3 ns
        at 6c, 16.7 ns from 20 ``clk`` cycles on
    * - Register access that no commit holds and no reset meets
-     - answered at most 5h + 11c after its address phase, after at most 7 wait states at the nominal periods
+     - a read answered at most 5h + 11c after its address phase, a write at most 6h + 11c, after at most 7 and
+       8 wait states at the nominal periods
    * - Tile header budgets, input and output
      - 425 ps each
    * - Tile key and result budgets

@@ -1,0 +1,1 @@
+stand-in for a stage hash of the tile's synthesis
