@@ -188,9 +188,10 @@ $(FABRIC_WORK)/routed.odb: $(FABRIC_STAMPS)/route.hash
 
 # ECO on the routed database: repair against its extracted wires, the changed nets routed again, filler
 # cells, and the final database and GDS. Hold gets a small margin; the flow's constraints give the header
-# and result inputs a larger one of their own.
+# and result inputs a larger one of their own. The hold goal of sign-off is +4.0 ps, and sign-off read
+# +3.987 ps where the ECO's own final report read +4.0 ps (fabric-signoff-11), so the margin is 5 ps.
 FABRIC_ECO_SETUP_MARGIN := 5
-FABRIC_ECO_HOLD_MARGIN := 4
+FABRIC_ECO_HOLD_MARGIN := 5
 FABRIC_ECO_SETTINGS := drt_threads=$(FABRIC_DRT_THREADS) setup_margin=$(FABRIC_ECO_SETUP_MARGIN) \
   hold_margin=$(FABRIC_ECO_HOLD_MARGIN)
 FABRIC_ECO_RESULTS := $(FABRIC_WORK)/results/asap7/hvr_fabric/eco
