@@ -1,22 +1,22 @@
 name,figure,value
-hvr_fabric,bench_cycles,11963
+hvr_fabric,bench_cycles,13119
 hvr_fabric,bench_line_rate_gbps,806.43
-hvr_fabric,bench_window_end_ns,9426.29
-hvr_fabric,bench_window_start_ns,7409.7
-hvr_fabric,cell_area_um2,7215.29
+hvr_fabric,bench_window_end_ns,10389.6
+hvr_fabric,bench_window_start_ns,8373
+hvr_fabric,cell_area_um2,7211.31
 hvr_fabric,core_area_um2,92153.9
 hvr_fabric,die_area_um2,93392.9
 hvr_fabric,excepted_endpoints,558
 hvr_fabric,exceptions,18
-hvr_fabric,hold_slack_ns,0.004161
+hvr_fabric,hold_slack_ns,0.003987
 hvr_fabric,max_delays_ns,12.1663
 hvr_fabric,multicycles,23
 hvr_fabric,period_ns,0.8333
-hvr_fabric,power_mw,238.24
-hvr_fabric,setup_slack_ns,0.028484
-hvr_fabric,synth_cells,27313
-hvr_fabric,timed_endpoints,59504
-hvr_fabric,wire_length_um,389885
+hvr_fabric,power_mw,238.232
+hvr_fabric,setup_slack_ns,0.028005
+hvr_fabric,synth_cells,27397
+hvr_fabric,timed_endpoints,59508
+hvr_fabric,wire_length_um,398060
 hvr_fabric_eco,bench_cycles,11963
 hvr_fabric_eco,bench_line_rate_gbps,806.43
 hvr_fabric_eco,bench_window_end_ns,9426.29
@@ -35,10 +35,10 @@ hvr_fabric_eco,setup_slack_ns,0.021539
 hvr_fabric_eco,synth_cells,27250
 hvr_fabric_eco,timed_endpoints,59500
 hvr_fabric_eco,wire_length_um,404575
-hvr_tile,bench_cycles,11963
+hvr_tile,bench_cycles,13119
 hvr_tile,bench_line_rate_gbps,806.43
-hvr_tile,bench_window_end_ns,9426.29
-hvr_tile,bench_window_start_ns,7409.7
+hvr_tile,bench_window_end_ns,10389.6
+hvr_tile,bench_window_start_ns,8373
 hvr_tile,cell_area_um2,4626.41
 hvr_tile,core_area_um2,8220.67
 hvr_tile,die_area_um2,8618.4
@@ -46,7 +46,7 @@ hvr_tile,excepted_endpoints,0
 hvr_tile,exceptions,2
 hvr_tile,hold_slack_ns,0.001047
 hvr_tile,period_ns,0.8333
-hvr_tile,power_mw,28.8334
+hvr_tile,power_mw,28.838
 hvr_tile,setup_slack_ns,0.014063
 hvr_tile,synth_cells,26185
 hvr_tile,timed_endpoints,29414
