@@ -401,7 +401,7 @@ Asynchronous fall of ``hresetn``
        register after it); sign-off's crossings name ``hresetn`` under scheme other, since the reset scheme
        needs two stages, so sign-off takes that crossing on its reason; ``test=fabric_reset`` and
        ``test=min_reset`` of the bench, whose falls come just after an edge and cannot show metastability;
-       the top of this RTL timed with the 1,333 ps bound, setup +28.5 ps (fabric-signoff-10)
+       the top of the present RTL timed with the 1,333 ps bound, setup +28.1 ps (fabric-signoff-12)
      - fixed in the RTL
    * - A2
      - With the register, the bridge still loaded the payload and toggled the request at the edge that ends a

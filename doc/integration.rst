@@ -184,35 +184,35 @@ their Liberty view and counts only its own registers. The flat run times every f
      - Fast corner
      - Run
    * - Mean arrival at the top's own registers in ``func``, reference of the port budgets in sign-off
-     - 426.5 ps
+     - 423.0 ps
      - not reported
-     - fabric-signoff-10
+     - fabric-signoff-12
    * - Insertion to the flops of the eight tiles
-     - 498.4 to 528.8 ps
-     - 302.6 to 328.1 ps
-     - flat-8
+     - 491.1 to 525.9 ps
+     - 296.9 to 323.9 ps
+     - flat-9
    * - Skew over the flops of the eight tiles
-     - 30.4 ps
-     - 25.5 ps
-     - flat-8
+     - 34.8 ps
+     - 27.0 ps
+     - flat-9
    * - Insertion to the top's own flops on ``clk``
-     - 409.5 to 497.7 ps
-     - 250.2 to 306.4 ps
-     - flat-8
+     - 404.2 to 496.7 ps
+     - 244.4 to 301.7 ps
+     - flat-9
    * - Spread within one tile
      - 26.6 ps in each tile
-     - not reported
-     - flat-8
+     - 20.4 ps in each tile
+     - flat-9
    * - Mean arrival inside the tile, from its own ``clk`` pin
      - 233.0 ps
      - not reported
      - tile-signoff-14
-   * - ``hclk`` to its 101 flops
-     - 162.2 to 171.4 ps
-     - 94.4 to 101.6 ps
-     - reports-fabric-signoff-10
+   * - ``hclk`` to its 102 flops
+     - 161.6 to 170.0 ps
+     - 93.5 to 100.3 ps
+     - reports-fabric-signoff-12
 
-.. list-table:: Arrival of the trunk at each tile's clock pin, ps (reports-fabric-signoff-10)
+.. list-table:: Arrival of the trunk at each tile's clock pin, ps (reports-fabric-signoff-12)
    :header-rows: 1
 
    * - Corner
@@ -226,35 +226,35 @@ their Liberty view and counts only its own registers. The flat run times every f
      - Tile 7
      - Spread
    * - Slow
-     - 272.1
-     - 273.0
-     - 271.1
-     - 271.7
-     - 270.3
-     - 269.4
-     - 271.0
-     - 270.6
-     - 3.7
+     - 262.7
+     - 262.5
+     - 263.7
+     - 269.7
+     - 266.1
+     - 266.5
+     - 267.1
+     - 267.5
+     - 7.2
    * - Typical
-     - 209.4
-     - 210.4
-     - 208.6
-     - 209.2
-     - 206.6
-     - 205.8
-     - 207.0
-     - 206.7
-     - 4.6
+     - 200.0
+     - 199.8
+     - 199.9
+     - 206.0
+     - 201.8
+     - 202.1
+     - 202.7
+     - 203.1
+     - 6.2
    * - Fast
-     - 173.5
-     - 174.4
-     - 172.8
-     - 173.4
-     - 170.1
-     - 169.4
-     - 170.4
-     - 170.1
-     - 5.1
+     - 164.5
+     - 164.3
+     - 163.9
+     - 169.9
+     - 165.4
+     - 165.7
+     - 166.3
+     - 166.8
+     - 6.1
 
 An earlier build (flat-1) clocked tiles 0 to 3 about 50 ps after tiles 4 to 7, because the router laid the
 west half of the trunk on M4 (design review, finding L6), and the largest insertion, 622.1 ps in tile 3, was
@@ -382,11 +382,11 @@ pads.
        lists the landing points, which are the sources of the IR analysis
      - specification (Power plan)
    * - Power at the peak workload, typical corner
-     - 238.2 mW for the block, of which 230.7 mW in the eight tiles and 28.8 mW in each tile
-     - fabric-signoff-10, tile-signoff-14
+     - 238.3 mW for the block, of which 230.7 mW in the eight tiles and 28.8 mW in each tile
+     - fabric-signoff-12, tile-signoff-15
    * - Current per rail at the peak workload
      - 340 mA at 0.70 V, and 425 mA at 1.25 times the workload
-     - from the power of fabric-signoff-10
+     - from the power of fabric-signoff-12
 
 The limit is a static drop of 3% on each rail (21 mV) at 1.25 times the peak workload's power, at every tile
 placement. Sign-off measures at the workload's own power, where the limit is 3% / 1.25 = 2.4%, and the top
@@ -404,7 +404,7 @@ so the drop in the package and the bumps is not part of these figures.
    * - Tile, at the workload
      - 1.2%
      - 0.84% (5.87 mV, the worse rail)
-     - tile-signoff-14
+     - tile-signoff-15
    * - Top at the tiles' feed points, at the workload
      - 1.2%
      - 1.11% VDD, 1.00% VSS, on the floorplan without the top's own cells drawing
@@ -413,27 +413,27 @@ so the drop in the package and the bumps is not part of these figures.
      - 1.2%
      - 3.63% VDD (25.4 mV at ``gen_tile[0].tile``), 1.93% VSS (13.5 mV at ``gen_tile[7].tile``), open on a
        'tool:' row (Open items)
-     - fabric-signoff-10
+     - fabric-signoff-12
    * - Top's own cells in sign-off's voltage files, tile instances left out, at the workload
      - 1.2%
-     - 1.046% VDD (7.32 mV), 1.022% VSS (7.16 mV), by ``make ir-own-cells``
-     - fabric-signoff-10
+     - 1.046% VDD (7.32 mV), 1.023% VSS (7.16 mV), by ``make ir-own-cells``
+     - fabric-signoff-12
    * - Top and tile together at each placement, 1.25 times the workload
      - 3%
-     - 2.31% to 2.41%, worst tile 0 on VSS (16.87 mV)
-     - ir-placement-7
+     - 2.31% to 2.41%, worst tile 0 on VSS (16.88 mV)
+     - ir-placement-9
    * - Top's own cells, 1.25 times the workload
      - 3%
-     - 1.19% VDD, 1.10% VSS
-     - ir-placement-7
+     - 1.20% VDD, 1.10% VSS
+     - ir-placement-9
 
 ``make ir-placement`` gives the drop at each placement on the final databases of both levels, and draws maps
 of both rails at 1.25 times the peak workload into ``build/ir/maps``. ``make ir-placement-maps`` lists the
 four maps and runs the analysis first where its inputs have changed. The maps of the top show its drop on the
 M7 straps that feed the tiles, over the whole die, with each tile placement outlined and labelled with the
 top's worst drop at its feed points. The maps of the tile show its own drop on its M1 rails, which is the
-same in every placement. The maps of the top in ir-placement-7 are kept with fabric-signoff-10's record as
-``runs/ir-placement-7-fabric-VDD.png`` and ``runs/ir-placement-7-fabric-VSS.png``; those of release 1.0's
+same in every placement. The maps of the top in ir-placement-9 are kept with fabric-signoff-12's record as
+``runs/ir-placement-9-fabric-VDD.png`` and ``runs/ir-placement-9-fabric-VSS.png``; those of release 1.0's
 databases (ir-placement-4), tile maps included, as ``runs/ir-placement-4-*.png``.
 
 Scan
@@ -451,14 +451,14 @@ Scan
        joined to the next tile's ``scan_in[c]`` across the channel as the RTL joins them, and after tile 7
        runs through band c of the strip's core-domain flops to ``scan_out[c]``
    * - Chain 16
-     - on ``hclk``, the 101 fabric-domain flops at the middle of the strip (specification, Scan)
+     - on ``hclk``, the 102 fabric-domain flops at the middle of the strip (specification, Scan)
    * - Ports
      - on the south edge as under Placement and pins: ``scan_in[15:0]`` beneath tile 0, ``scan_out[15:0]``
        beneath tile 7, and ``scan_in[16]``, ``scan_out[16]`` and ``scan_en`` at the middle
    * - Lengths
-     - 439 or 440 flops a chain in each tile, each chain shifted through by ``make scan-shift``. 101 to 4,205
-       flops a fabric chain, 67,284 scan flops in all, each chain shifted through by
-       ``make scan-shift-fabric`` (fabric-signoff-10)
+     - 439 or 440 flops a chain in each tile, each chain shifted through by ``make scan-shift``. 102 to 4,205
+       flops a fabric chain, 67,285 scan flops in all, each chain shifted through by
+       ``make scan-shift-fabric`` (fabric-signoff-12)
    * - Shift
      - 10 ns on both ``clk`` and ``hclk``, about 42 us for the longest chain (specification, Scan)
    * - ``scan_en``
@@ -475,7 +475,7 @@ The strip's core-domain flops are stitched at the tails of chains 0 to 15, after
 chain pin is joined as in the RTL and the netlist's chain pins between tiles match the RTL (design review,
 finding L5). Each of these chains takes 684 to 687 strip flops (fabric-route-4). On the final top,
 ``make check-scan-exceptions`` finds the 128 tile chain inputs joined as in the RTL, 16 from the ``scan_in``
-ports and 112 from the previous tile (fabric-signoff-10).
+ports and 112 from the previous tile (fabric-signoff-12).
 
 Registers
 ---------
@@ -549,7 +549,7 @@ the timer passes no rising edge through a clock gate whose test enable is held a
 R10), so the header of the ``shift`` view advises holding 1 on the flops' scan enables rather than on
 ``scan_en``. The block's Liberty covers ``func`` only, and ``shift`` is timed on the netlist and SPEF with the
 ``shift`` view. The per-mode views under ``handoff/`` are those of the final databases of tile-signoff-14 and
-fabric-signoff-10, written by ``make handoff-record`` at commit ce3f09d.
+fabric-signoff-12, written by ``make handoff-record`` at commit a1d00c2.
 
 Views of release 1.0.1
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -581,10 +581,11 @@ corner read -4.5 ps (flat-1), where sign-off of the top had read +2.0 ps with th
 and ``result_*`` 10 ps beyond their budget, so that the top's repairs leave that margin.
 
 On the final databases flat timing finds no negative slack in either mode at either corner, inside the tiles
-included (flat-8). The worst setup path ends in tile 0's ``input_tenant[1]`` register and reads +27.9 ps
-flat, where sign-off of the top reads its worst, +28.5 ps, on a staging read of tile 3 (fabric-signoff-10).
-The worst hold, +1.3 ps at the fast corner, lies inside tile 0 (``delay[6].data[113]`` to
-``delay[7].data[113]``). The tile's own sign-off reads its worst hold at +1.05 ps (tile-signoff-14). Release
+included (flat-9). The worst setup path ends in tile 0's ``input_tenant[1]`` register and reads +26.7 ps
+flat, where sign-off of the top reads its worst, +28.1 ps, on a path of the block counters
+(fabric-signoff-12).
+The worst hold, +1.3 ps at the fast corner, lies inside tile 3 (``delay[6].data[113]`` to
+``delay[7].data[113]``). The tile's own sign-off reads its worst hold at +1.05 ps (tile-signoff-15). Release
 1.0's databases read +12.4 ps and +1.3 ps flat (flat-3). Neither flat run gives a separate figure for the port
 paths into the tiles, so the 6.5 ps of flat-1 is the only measure on record of how far the
 view lies from flat timing there. The block's own Liberty is written in the same way at its ``clk`` and
@@ -605,8 +606,8 @@ for an integrator:
   order of flops in a chain differs from release 1.0's (16 chains of 439 to 440 flops, as before, with the
   same inversion at each output).
 
-The top of the present RTL is built on those views (fabric-route-7), and the hand-off views under
-``handoff/`` are those of tile-signoff-14's tile and fabric-signoff-10's top. 23 of the top's cells are SLVT,
+The top of the present RTL is built on those views (fabric-route-8), and the hand-off views under
+``handoff/`` are those of tile-signoff-14's tile and fabric-signoff-12's top. 67 of the top's cells are SLVT,
 given by the ECO's swap round to paths within 28 ps of setup; the block's Liberty and netlist name them, and a
 flow that reads the block's netlist needs the kit's SLVT Liberty as well.
 
@@ -692,7 +693,7 @@ under ``build/reports``.
      - the figures of all parts together
 
 The reports judge nothing against a limit, and the target fails, naming each one, when an input is missing
-or unread. ``make reports-record`` adds a run record of them under ``runs/``, as in reports-fabric-signoff-10.
+or unread. ``make reports-record`` adds a run record of them under ``runs/``, as in reports-fabric-signoff-12.
 
 Earlier releases
 ----------------
@@ -708,30 +709,32 @@ Open items
 
 The README (Status) gives the state of sign-off and every open item. For integration these matter most.
 
-- The top is not signed off. Its sign-off on the final database of the present RTL, fabric-signoff-10, ends
+- The top is not signed off. Its sign-off on the final database of the present RTL, fabric-signoff-12, ends
   SIGNOFF OPEN with 29 checks passed and one open row, the static IR drop, which stands in
   ``signoff/pending`` with a 'tool:' reason. Sign-off's analysis draws each tile's whole current at the
   tile's centre line, where the specification feeds the tile at the crossings of the top's M7 straps with its
   M6 straps (Supply). The checks that stand in for that row pass on the same databases. The drop at every
-  tile placement is at most 2.41% against 3% (ir-placement-7), and the top's own cells read 1.046% on VDD and
-  1.022% on VSS against 1.2% (``make ir-own-cells``, fabric-signoff-10). Flat timing and clock insertion pass
-  (flat-8). The tile is signed off (tile-signoff-14, SIGNOFF PASS).
+  tile placement is at most 2.41% against 3% (ir-placement-9), and the top's own cells read 1.046% on VDD and
+  1.023% on VSS against 1.2% (``make ir-own-cells``, fabric-signoff-12). Flat timing and clock insertion pass
+  (flat-9). The tile is signed off (tile-signoff-15, SIGNOFF PASS, on tile-signoff-14's database).
 - ``hresetn`` may fall at any time and must rise on an ``hclk`` edge (Resets and boot); since commit a4cd302
-  it enters the fabric domain through one register, and the top of that RTL is the one above. Main is not
-  tagged: release 1.1 is deferred, and the hand-off views under ``handoff/`` are those of tile-signoff-14's
-  tile and fabric-signoff-10's top.
+  it enters the fabric domain through one register, and since commit ce982f4 a write goes to the core domain
+  only once that register has sampled the pin high at the edge that loaded its data, so a register write is
+  answered at most 6h + 11c after its address phase and a read 5h + 11c (interface, AHB-Lite slave). The top
+  of that RTL is the one above. Main is not tagged: release 1.1 is deferred, and the hand-off views under
+  ``handoff/`` are those of tile-signoff-14's tile and fabric-signoff-12's top.
 - Closed in release 1.0.1 and in main: release 1.0's top broke the limits at the tile's pins (Views of release
   1.0.1): each ``scan_in[k]`` drove tile 0's west pin over about 450 um, up to 1,132.1 ps of slew at the slow
   corner against 300 ps, and each tile's ``rst_n`` pin saw up to 138.9 ps against 75 ps (eco-1). Release
   1.0.1's ECO repaired them; main's top is placed and repaired on tile views that carry the limits, and
-  ``make tile-pins`` reads at most 235.8 ps on ``scan_in``, 123.9 ps on ``cfg_*`` and 35.4 ps on ``rst_n``
-  at the slow corner, every output at most 17.24 fF (fabric-signoff-10).
+  ``make tile-pins`` reads at most 213.3 ps on ``scan_in``, 141.6 ps on ``cfg_*`` and 36.6 ps on ``rst_n``
+  at the slow corner, every output at most 22.50 fF (fabric-signoff-12).
 - Pin change since release 1.0.1: ``scan_in[15:0]`` move from the middle of the south edge to its west end
   beneath tile 0, and ``scan_out[15:0]`` to its east end beneath tile 7 (Placement and pins). ``scan_in[16]``
   and ``scan_out[16]`` stay beside chain 16's flops at the middle of the strip.
-- Hold margins at the fast corner are thin. The tile has +1.05 ps (tile-signoff-14), the top +4.16 ps
-  (fabric-signoff-10), and flat timing +1.3 ps inside tile 0 (flat-8). Setup at the slow corner has +14.1 ps
-  in the tile and +28.5 ps at the top.
-- The trunk's arrival at the tile clock pins spreads over 3.7 ps at the slow corner (reports-fabric-signoff-10),
+- Hold margins at the fast corner are thin. The tile has +1.05 ps (tile-signoff-15), the top +5.0 ps
+  (fabric-signoff-12), and flat timing +1.3 ps inside tile 3 (flat-9). Setup at the slow corner has +14.1 ps
+  in the tile and +28.1 ps at the top.
+- The trunk's arrival at the tile clock pins spreads over 7.2 ps at the slow corner (reports-fabric-signoff-12),
   against the 30 ps that the specification allows between tile pins. Each stage's clock must match the
   insertion of its own tile, as described under Insertion at the key and result ports.

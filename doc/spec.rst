@@ -34,11 +34,11 @@ tile at 2, 4 and 6 contexts, so a context adds about 210 cells. The number of co
 throughput.
 
 The top's own logic is planned at 27,250 cells at synthesis. The first estimate of 15,000 did not count six
-contexts of staging. The staging holds 9,612 of the top's 11,051 flops, because each tile's staging keeps
+contexts of staging. The staging holds 9,612 of the top's 11,053 flops, because each tile's staging keeps
 six contexts of the tile's 160-bit table entry (960 flops) with the words' written flags and a registered
 context select. Every stored bit also feeds the six-way select that drives the tile's configuration wires
-and the 32-bit read-back of the register bus, which makes up most of the 15,944 cells that synthesis leaves
-without a module name. The block counters add 912 flops and the register bus, bridge and slave 483.
+and the 32-bit read-back of the register bus, which makes up most of the 16,027 cells that synthesis leaves
+without a module name. The block counters add 912 flops and the register bus, bridge and slave 484.
 
 .. list-table:: Cell counts
    :header-rows: 1
@@ -52,17 +52,17 @@ without a module name. The block counters add 912 flops and the register bus, br
      - 28,833
      - 1,616
    * - Top's own cells
-     - 27,313
-     - 38,354
-     - 4,647
+     - 27,405
+     - 38,442
+     - 4,698
    * - Fabric
-     - 236,793
-     - 269,018
-     - 17,575
+     - 236,885
+     - 269,106
+     - 17,626
 
 The plan's total of about 231,000 cells (eight tiles of 27,000 and the top's 15,000) compares with the
-236,793 cells at synthesis. Placement adds the hold buffers, the clock tree and the repair buffers. The
-placed figures come from the final databases of tile-signoff-14 and fabric-signoff-10 (hold buffers are the
+236,885 cells at synthesis. Placement adds the hold buffers, the clock tree and the repair buffers. The
+placed figures come from the final databases of tile-signoff-15 and fabric-signoff-12 (hold buffers are the
 cells that the repair names ``hold*``; fillers and tap cells are not counted). Release 1.0 placed 325,726
 cells, 74,514 of them hold buffers (tile-signoff-9, fabric-signoff-8).
 
@@ -445,11 +445,11 @@ holds 440 flops, and in the other core chains 439. A chain of odd length gives i
      - 4,205
    * - 16
      - ``hclk``
-     - 101
-     - 101
+     - 102
+     - 102
 
-The strip holds 10,951 core-domain and 101 fabric-domain flops (the ``hresetn`` register among them), and
-the fabric 67,284 flops in all.
+The strip holds 10,951 core-domain and 102 fabric-domain flops (the ``hresetn`` register among them), and
+the fabric 67,285 flops in all.
 
 The fabric's ``func`` constraints give the paths from ``scan_in[15:0]`` and to ``scan_out[15:0]`` a multicycle
 of twelve ``clk`` periods, which is the tester's 10 ns. This is safe for the following reason. A chain input

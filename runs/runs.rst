@@ -998,3 +998,75 @@ the fast corner, both in ps. Records of single runs are the other pages in this 
      - 0
      - 0
      - not measured
+   * - fabric-route-8
+     - a14acc2 (RTL of ce982f4, SDC of ce024bc, flow of 328a4af; ECO hold margin 5 ps)
+     - fabric
+     - final database after the four ECO rounds; 0 router violations after 7 passes
+     - +9.5 (global route); -25.8 routed, 31 endpoints; +28.1 final
+     - -204.9 (routed); 0 final
+     - +5.4 (global route); -6.5 routed; +5.0 final
+     - 0 after 5 extra iterations
+     - 0 router violations
+     - not measured
+   * - fabric-signoff-11
+     - b89a543
+     - fabric
+     - SIGNOFF FAIL: 27 checks passed; goals 3 of 4 (hold 3.987 ps against 4.0 ps, on the ECO of margin 4 ps);
+       levels (the tile's report older than the bench's RTL); ir open (``tool:`` row, 3.63% / 1.93%)
+     - +28.0
+     - 0
+     - +3.99
+     - 0
+     - 0
+     - 7,211.3 (cells of the top)
+   * - tile-signoff-15
+     - a14acc2
+     - tile
+     - SIGNOFF PASS, 27 checks, goals 5 of 5, on tile-signoff-14's database with the bench of ce982f4
+     - +14.1
+     - 0
+     - +1.05
+     - 0
+     - 0
+     - 4,626.4
+   * - flat-9
+     - a1d00c2
+     - fabric with tiles
+     - flat timing and clock insertion, four sessions, PASS; insertion 491.1 to 525.9 ps (slow), skew 34.8 ps
+     - +26.7
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - not measured
+   * - ir-placement-8
+     - b89a543
+     - fabric with tiles
+     - static drop at each tile placement on fabric-route-8's first ECO (hold margin 4 ps), PASS, worst 2.41%
+       (tile 0, VSS); flat timing on the same databases +27.2 / +1.3 ps
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - not measured
+   * - fabric-signoff-12
+     - a1d00c2
+     - fabric
+     - SIGNOFF OPEN: 29 checks passed, goals 4 of 4, open only on ir (``tool:`` row, 3.63% / 1.93%)
+     - +28.1
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 7,220.4 (cells of the top)
+   * - ir-placement-9
+     - a1d00c2
+     - fabric with tiles
+     - static drop at each tile placement on the final databases, PASS, worst 2.41% (tile 0, VSS)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - not measured

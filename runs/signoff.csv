@@ -3,20 +3,20 @@ hvr_fabric,bench_cycles,13119
 hvr_fabric,bench_line_rate_gbps,806.43
 hvr_fabric,bench_window_end_ns,10389.6
 hvr_fabric,bench_window_start_ns,8373
-hvr_fabric,cell_area_um2,7211.31
+hvr_fabric,cell_area_um2,7220.4
 hvr_fabric,core_area_um2,92153.9
 hvr_fabric,die_area_um2,93392.9
 hvr_fabric,excepted_endpoints,558
 hvr_fabric,exceptions,18
-hvr_fabric,hold_slack_ns,0.003987
+hvr_fabric,hold_slack_ns,0.005003
 hvr_fabric,max_delays_ns,12.1663
 hvr_fabric,multicycles,23
 hvr_fabric,period_ns,0.8333
-hvr_fabric,power_mw,238.232
-hvr_fabric,setup_slack_ns,0.028005
+hvr_fabric,power_mw,238.269
+hvr_fabric,setup_slack_ns,0.028055
 hvr_fabric,synth_cells,27397
 hvr_fabric,timed_endpoints,59508
-hvr_fabric,wire_length_um,398060
+hvr_fabric,wire_length_um,398160
 hvr_fabric_eco,bench_cycles,11963
 hvr_fabric_eco,bench_line_rate_gbps,806.43
 hvr_fabric_eco,bench_window_end_ns,9426.29

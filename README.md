@@ -8,7 +8,7 @@ back at any byte position that the vector's tenant may write. The top holds an A
 300 MHz fabric clock, per-tenant table staging with a hitless commit to all tiles, and 48-bit counters of
 blocked writes. The process is ASAP7.
 
-![Routed top of the present RTL with its eight tiles after its ECO, metal layers (fabric-route-7)](runs/hvr_fabric.png)
+![Routed top of the present RTL with its eight tiles after its ECO, metal layers (fabric-route-8)](runs/hvr_fabric.png)
 
 ![Routed tile of release 1.1 after its ECO, metal layers (tile-signoff-14)](runs/hvr_tile.png)
 
@@ -16,9 +16,10 @@ blocked writes. The process is ASAP7.
 
 Figures come from the runs named, each recorded in `runs/` with its commit. "Tile" figures are of one tile, which
 is the same in all eight placements. The table gives main: the tile of release 1.1, signed off in
-tile-signoff-14 (SIGNOFF PASS, 27 checks, at commit 3fcb7c1 with the tile flow of commit c3dce33), and the top
-of the present RTL (`hresetn` through one register, commit a4cd302), built from synthesis in fabric-route-7
-(commit 328a4af) and run through its whole sign-off in fabric-signoff-10 at commit ce3f09d. That run ends
+tile-signoff-14 (SIGNOFF PASS, 27 checks, at commit 3fcb7c1 with the tile flow of commit c3dce33) and signed off
+again on the present RTL and bench in tile-signoff-15 (SIGNOFF PASS, commit a14acc2), and the top of the present
+RTL (commit ce982f4), built from synthesis in fabric-route-8 (ECO of commit a14acc2) and run through its whole
+sign-off in fabric-signoff-12 at commit a1d00c2. That run ends
 SIGNOFF OPEN: 29 checks pass, goals 4 of 4, and the one open row is the static IR drop at the tile instances,
 whose cause lies in the sign-off command's model of the tiles (a `tool:` row, see Status). The top is therefore
 not signed off. Every other target below is met on these databases. Releases 1.0 and 1.0.1 are given where
@@ -27,73 +28,86 @@ they differ; the section Release keeps their figures.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Line rate of the peak workload | at least 800 Gb/s | 806.4 Gb/s, a vector out every cycle, 80 cycles after entry | bench `test=workload`, 0d7ab51 |
-| Tile cells | about 27,000 | 26,185 at synthesis (`TENANTS` = 6), 28,833 placed, 1,616 of them hold cells (release 1.0: 35,875 and 8,666) | synth-tenants, tile-signoff-14 |
-| Top's own cells | about 27,250 (the specification's corrected plan; first estimate 15,000) | 27,313 at synthesis, 38,354 placed; 4,647 hold cells inserted (3,826 at the tree stage, 808 at global route, 13 in the ECO) | fabric-route-7, fabric-signoff-10 |
+| Tile cells | about 27,000 | 26,185 at synthesis (`TENANTS` = 6), 28,833 placed, 1,616 of them hold cells (release 1.0: 35,875 and 8,666) | synth-tenants, tile-signoff-15 |
+| Top's own cells | about 27,250 (the specification's corrected plan; first estimate 15,000) | 27,405 at synthesis, 38,442 placed; 4,698 hold cells inserted (3,785 at the tree stage, 808 at global route, 105 in the ECO) | fabric-route-8, fabric-signoff-12 |
 | Tile utilization at the floorplan | 52% | 52.1%, outline 95 x 90.72 um; 56.7% final (release 1.0: 62.4%) | tile-place-1, tile-signoff-14 |
 | Channels between tiles | at most 10 um | 4.98 to 5.03 um | fabric-place-0 |
-| SLVT share | at most 32% of cells | 0.009%: 23 SLVT cells, all at the top from the ECO's swap round, of the fabric's 269,018 placed cells (RVT 70.040%, LVT 29.952%) | `make vt-share`, fabric-route-7 |
-| Tile setup and hold, both modes, slow and fast corners | no negative slack | setup +14.1 ps (func, SS), hold +1.05 ps (FF), extracted, 5% OCV | tile-signoff-14 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, goals 5 of 5 | tile-signoff-14, 3fcb7c1 |
-| Static IR drop of the tile at the peak workload | 1.2% per rail | 0.84% (VSS) | tile-signoff-14 |
-| Clock inside the tile, slow corner | 280 ps insertion, 40 ps skew | the tree stage fails above 280 ps; sign-off's mean arrival 233.0 ps, clock skew 25.1 ps, port skew 13.7 ps | tile-signoff-14 |
-| Tile pins of the top's trunk, slow corner | 30 ps between pins | 3.7 ps between the earliest and latest tile clock pin (269.4 to 273.0 ps, both modes); release 1.0: 28.9 ps | reports-fabric-signoff-10, 7b446a4 |
-| Top setup and hold, both modes, slow and fast corners | no negative slack | setup +28.5 ps (func, SS), hold +4.16 ps (FF), extracted, 5% OCV; release 1.0: +13.3 / +3.1 ps, release 1.0.1: +21.5 / +4.0 ps | fabric-signoff-10, ce3f09d |
-| Top routing, DRC, LVS, slew and load | no violation | 0 router violations after the route and each ECO round, DRC 0, LVS pass, electrical 13 of 13 with every tile pin judged at its Liberty limit | fabric-route-7, fabric-signoff-10 |
-| Slew at the tiles' data pins and load at their outputs, at the top | the specification's limits: `rst_n` 75 ps, `cfg_*` 200 ps, other inputs 300 ps, outputs 40 fF | PASS (slow): worst `scan_in` 235.8 ps, `cfg_*` 123.9 ps, `rst_n` 35.4 ps, `scan_en` 94.5 ps (left free), other inputs 33.6 ps; outputs at most 17.24 fF. Not met in release 1.0 (tile 0's `scan_in` up to 1,132.1 ps, `rst_n` up to 138.9 ps), repaired in release 1.0.1 | `make tile-pins` on fabric-route-7; eco-1 |
-| Top sign-off | SIGNOFF PASS | not met: SIGNOFF OPEN, 29 checks passed, goals 4 of 4, open only on ir (a `tool:` row); clock skew 81.6 ps, port skew 8.5 ps. Releases 1.0 and 1.0.1 the same verdict | fabric-signoff-10, ce3f09d |
-| Clock insertion and skew from `clk` to every tile flop, both modes | 595 ps, 100 ps | PASS: slow 498.4 to 528.8 ps, skew 30.4 ps; fast 302.6 to 328.1 ps, skew 25.5 ps; release 1.0: slow 486.5 to 560.1 ps, skew 73.6 ps | flat-8 (fabric-signoff-10); flat-3 |
-| Flat setup and hold of the fabric with eight routed tiles | no negative slack | PASS: setup +27.9 ps (func, slow), hold +1.3 ps (fast, inside tile 0), both modes; release 1.0.1: +21.5 / +1.3 ps | flat-8 (fabric-signoff-10); flat-7 |
-| Static IR drop at each tile placement, top and tile together, at 1.25 times the peak workload | 3% per rail | 2.31% to 2.41% (worst tile 0, VSS) on the final databases, maps in `runs/`; release 1.0: 2.68% | ir-placement-7 (fabric-signoff-10); ir-placement-4 |
-| Static IR drop of the top at the peak workload (sign-off) | 1.2% per rail | 3.63% VDD, 1.93% VSS at the tile instances, where the analysis draws each tile's whole current (open, `tool:` row, tried again with signoff 1.6d); the top's own cells 1.046% VDD, 1.022% VSS (`make ir-own-cells`) | fabric-signoff-10, ce3f09d |
+| SLVT share | at most 32% of cells | 0.025%: 67 SLVT cells, all at the top from the ECO's swap round, of the fabric's 269,106 placed cells (RVT 70.129%, LVT 29.846%) | `make vt-share`, fabric-route-8 |
+| Tile setup and hold, both modes, slow and fast corners | no negative slack | setup +14.1 ps (func, SS), hold +1.05 ps (FF), extracted, 5% OCV | tile-signoff-15 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, goals 5 of 5 | tile-signoff-14, 3fcb7c1; tile-signoff-15, a14acc2 |
+| Static IR drop of the tile at the peak workload | 1.2% per rail | 0.84% (VSS) | tile-signoff-15 |
+| Clock inside the tile, slow corner | 280 ps insertion, 40 ps skew | the tree stage fails above 280 ps; sign-off's mean arrival 233.0 ps, clock skew 25.1 ps, port skew 13.7 ps | tile-signoff-15 |
+| Tile pins of the top's trunk, slow corner | 30 ps between pins | 7.2 ps between the earliest and latest tile clock pin (262.5 to 269.7 ps, both modes); release 1.0: 28.9 ps | reports-fabric-signoff-12 |
+| Top setup and hold, both modes, slow and fast corners | no negative slack | setup +28.1 ps (func, SS), hold +5.0 ps (FF), extracted, 5% OCV; release 1.0: +13.3 / +3.1 ps, release 1.0.1: +21.5 / +4.0 ps | fabric-signoff-12, a1d00c2 |
+| Top routing, DRC, LVS, slew and load | no violation | 0 router violations after the route and each ECO round, DRC 0, LVS pass, electrical 13 of 13 with every tile pin judged at its Liberty limit | fabric-route-8, fabric-signoff-12 |
+| Slew at the tiles' data pins and load at their outputs, at the top | the specification's limits: `rst_n` 75 ps, `cfg_*` 200 ps, other inputs 300 ps, outputs 40 fF | PASS (slow): worst `scan_in` 213.3 ps, `cfg_*` 141.6 ps, `rst_n` 36.6 ps, `scan_en` 84.7 ps (left free), other inputs 33.6 ps; outputs at most 22.50 fF. Not met in release 1.0 (tile 0's `scan_in` up to 1,132.1 ps, `rst_n` up to 138.9 ps), repaired in release 1.0.1 | `make tile-pins` on fabric-route-8; eco-1 |
+| Top sign-off | SIGNOFF PASS | not met: SIGNOFF OPEN, 29 checks passed, goals 4 of 4, open only on ir (a `tool:` row); clock skew 85.2 ps, port skew 29.6 ps. Releases 1.0 and 1.0.1 the same verdict | fabric-signoff-12, a1d00c2 |
+| Clock insertion and skew from `clk` to every tile flop, both modes | 595 ps, 100 ps | PASS: slow 491.1 to 525.9 ps, skew 34.8 ps; fast 296.9 to 323.9 ps, skew 27.0 ps; release 1.0: slow 486.5 to 560.1 ps, skew 73.6 ps | flat-9 (fabric-signoff-12); flat-3 |
+| Flat setup and hold of the fabric with eight routed tiles | no negative slack | PASS: setup +26.7 ps (func, slow), hold +1.3 ps (fast, inside tile 3), both modes; release 1.0.1: +21.5 / +1.3 ps | flat-9 (fabric-signoff-12); flat-7 |
+| Static IR drop at each tile placement, top and tile together, at 1.25 times the peak workload | 3% per rail | 2.31% to 2.41% (worst tile 0, VSS) on the final databases, maps in `runs/`; release 1.0: 2.68% | ir-placement-9 (fabric-signoff-12); ir-placement-4 |
+| Static IR drop of the top at the peak workload (sign-off) | 1.2% per rail | 3.63% VDD, 1.93% VSS at the tile instances, where the analysis draws each tile's whole current (open, `tool:` row, tried again with signoff 1.6d); the top's own cells 1.046% VDD, 1.023% VSS (`make ir-own-cells`) | fabric-signoff-12, a1d00c2 |
 | Static IR drop of the top at the tiles' feed points, 1.0 times the workload | 1.2% per rail | 1.11% VDD, 1.00% VSS (floorplan, top's own cells not drawing) | fabric-grid-probe-1, 776f2d7 |
-| Tile routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass | tile-signoff-14 |
-| Scan shift through every chain | every chain shifts its traced length | tile 16 chains of 439 to 440 flops; fabric 17 chains of 101 to 4,205 flops (67,284 scan flops); both final databases | `make scan-shift-fabric`, fabric-signoff-10 |
+| Tile routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass | tile-signoff-15 |
+| Scan shift through every chain | every chain shifts its traced length | tile 16 chains of 439 to 440 flops; fabric 17 chains of 102 to 4,205 flops (67,285 scan flops); both final databases | `make scan-shift-fabric`, fabric-signoff-12 |
 | Tile latency, header in to key out, result in to header out | at most 4 and 4 cycles | 3 and 2, by RTL assertion | bench |
 
-RTL freeze: the RTL of commit 71b6c41 was frozen. Three changes have been made since, each with its reason. Two
+RTL freeze: the RTL of commit 71b6c41 was frozen. Four changes have been made since, each with its reason. Two
 are in the tile's latency assertions, which gatesim of the top failed at the first edge: commit 776f2d7 gated
-them with `rst_n`, and commit 5786d50 makes them wait for a reset signature, since the tile's `rst_n` comes
-from the top's reset pipeline, which also starts at random (gsim-fix-2). The assertions' registers do not
-reach the netlist. The third is at the top: `hresetn` may fall at any time, as AHB-Lite allows, and reached the
-slave's and the bridge's registers and the payload's clock gate directly, so a fall between edges could carry
-out a stale or mixed register access. Since commit a4cd302 it enters the fabric domain through one register
+them with `rst_n`, and commit 5786d50 makes them wait for a reset signature, since the tile's `rst_n` comes from
+the top's reset pipeline, which also starts at random (gsim-fix-2). The assertions' registers do not reach the
+netlist. The third is at the top: `hresetn` may fall at any time, as AHB-Lite allows, and reached the slave's
+and the bridge's registers and the payload's clock gate directly, so a fall between edges could carry out a
+stale or mixed register access. Since commit a4cd302 it enters the fabric domain through one register
 (`hvr_reset_register`), and only the bus outputs follow the pin itself (design review A1; `make
-check-reset-pin`, reset-pin-1). The tile's RTL is unchanged by it.
+check-reset-pin`, reset-pin-1). The fourth, commit ce982f4, mends two cases that the register left (design
+review A2 and A3): the bridge toggles a write's request one `hclk` edge after loading its data, and only if the
+register sampled `hresetn` high at the load, so that a write cut in its first data-phase cycle is not carried
+out with the data of a master in reset (a write is now answered within 6h + 11c, a read within 5h + 11c as
+before); and the slave loads a read's answer only while the registered reset is low, so a read cut by a
+one-cycle reset does not reach `hrdata` in the next transfer's wait state. The tile's RTL is unchanged by both.
 
 ## Status
 
 Closed: the specification and interface, the RTL at full size with `TENANTS` = 6, the self-checking bench
 (12 runs, all passing; mutants caught 30 of 30 and 19 of 20 control mutants at the top, 30 of 30 and 20 of 20
 at the tile), and the tile of release 1.1, SIGNOFF PASS in tile-signoff-14 (commit 3fcb7c1, 27 checks, goals 5
-of 5, its pin limits met; release 1.0's tile: tile-signoff-9).
+of 5, its pin limits met; release 1.0's tile: tile-signoff-9) and again on the present RTL and bench in
+tile-signoff-15 (commit a14acc2, same database).
 
-The top of the present RTL (fabric-route-7) is built from synthesis on the signed-off tile's views and
+The top of the present RTL (fabric-route-8) is built from synthesis on the signed-off tile's views and
 completed by the four-round ECO (`make fabric-eco`): repair at both corners, setup at the slow corner, a swap
 round that gives the cells on paths within 28 ps of setup their lower-threshold twins (RVT to LVT, then LVT to
-SLVT on paths that are still within it; no wire changes), and a repeater round. Its whole sign-off,
-fabric-signoff-10 (commit ce3f09d, recorded in `runs/signoff.csv`), passes every check but ir, including equiv
-and rtl, gatesim, DRC, LVS, slack at every mode and corner, crossings (with `hresetn` listed under its reason)
-and the goals. On the same databases flat timing and clock insertion pass (flat-8), as do the tile pins, the
-scan exceptions, scan shift through all 17 chains, the four-state reset run, the drop at each tile placement
-(ir-placement-7), the drop of the top's own cells and the SLVT share.
+SLVT on paths that are still within it; no wire changes), and a repeater round; its hold margin is 5 ps, since
+at 4 ps sign-off read +3.987 ps and missed the hold goal of +4.0 ps (fabric-signoff-11). Its whole sign-off,
+fabric-signoff-12 (commit a1d00c2, recorded in `runs/signoff.csv`), passes every check but ir, including equiv
+and rtl, gatesim, the bench with the locked bench's new `hresetn` cases, DRC, LVS, slack at every mode and
+corner, crossings (with `hresetn` listed under its reason), levels and the goals. On the same databases flat
+timing and clock insertion pass (flat-9), as do the tile pins, the scan exceptions, scan shift through all 17
+chains, the drop at each tile placement (ir-placement-9), the drop of the top's own cells and the SLVT share;
+the four-state reset run passes on the same RTL (CI at commit a1d00c2).
 
-Margins are thin in hold: +1.05 ps in the tile and +4.16 ps at the top at the fast corner, +1.3 ps flat
-(inside tile 0). Setup: +14.1 ps in the tile, +28.5 ps at the top, +27.9 ps flat.
+Margins are thin in hold: +1.05 ps in the tile and +5.0 ps at the top at the fast corner, +1.3 ps flat
+(inside tile 3). Setup: +14.1 ps in the tile, +28.1 ps at the top, +26.7 ps flat.
 
 Open:
 
 - The top is not signed off. Sign-off's drop at the tile instances is 25.4 mV on VDD and 13.5 mV on VSS (3.63%
-  and 1.93% against 1.2%, fabric-signoff-10, tried again with signoff 1.6d). fabric-grid-probe-1 showed that
+  and 1.93% against 1.2%, fabric-signoff-12, tried again with signoff 1.6d). fabric-grid-probe-1 showed that
   the analysis draws each tile's whole current at the tile's centre line, and that no grid within the deck's
   width and spacing rules reaches 1.2% that way. With each tile drawn at its feed points the same grid drops
   1.11% and 1.00%. The row stands in `signoff/pending` with a `tool:` reason. `make ir-placement` stands in for
-  the tile placements (2.41% at 1.25 times the workload, limit 3%, ir-placement-7), and `make ir-own-cells`
-  reads the top's own cells from sign-off's voltage files (1.046% VDD, 1.022% VSS, limit 1.2%).
+  the tile placements (2.41% at 1.25 times the workload, limit 3%, ir-placement-9), and `make ir-own-cells`
+  reads the top's own cells from sign-off's voltage files (1.046% VDD, 1.023% VSS, limit 1.2%).
 - One control mutant survives at the top, `reg_bus.gen_side[1].far_gate.enable` held at 1
   (`hvr_reg_bus.sv:137`). The specification (Top) gives why no input at the ports can show that clock gate.
 - The locked bench drops `hresetn` just after an edge, so no simulation shows the register's metastability;
   `make check-reset-pin` and the 1,333 ps bound on the register's paths stand for it, and sign-off's crossing
-  check takes the `hresetn` entry on its written reason.
+  check takes the `hresetn` entry on its written reason. A fall inside the setup window of the edge that loads
+  a write's data, which the register resolves as high, lets the write go with the data loaded there; that is
+  the write's own only if the master's reset reaches `hwdata` later than the pin reaches the register, which
+  no constraint bounds and no test shows (design review A2).
+- The top's port skew at the slow corner rose from 8.5 ps (fabric-signoff-10) to 29.6 ps in this placement,
+  within its limit of 41.7 ps (`gen_tile[7].staging.cfg_entry[153]` clocked 29.6 ps after the mean).
 - Release 1.0 handed off the top with tile pins over their limits (tile 0's `scan_in` up to 1,132.1 ps, every
   `rst_n` 103.5 to 138.9 ps, eco-1); release 1.0.1 repaired them, and main's top meets them by construction.
 
@@ -138,31 +152,31 @@ What changed, at its cause (flow `flow/tile/post_cts.tcl`, `flow/tile/clock_bala
   repairs to 1 ps: timed at the limit slews it had read +0.1 ps where sign-off read -3.7 ps (tile-signoff-12),
   and with no margin sign-off read +0.096 ps against the goal of +0.1 ps (tile-signoff-13).
 
-Top, on the present RTL (commit a4cd302's `hresetn` path), the SDC of commit ce024bc and the flow of commit
-328a4af (fabric-route-7, fabric-signoff-10):
+Top, on the present RTL (commit ce982f4), the SDC of commit ce024bc and the flow of commit 328a4af with the
+ECO's hold margin of commit a14acc2 (fabric-route-8, fabric-signoff-12):
 
 | Figure | Main | Release 1.0 (fabric-signoff-8) |
 |---|---|---|
-| Placed cells; hold cells inserted | 38,354; 4,647 (3,826 tree stage, 808 global route, 13 ECO) | 38,726; 5,186 |
-| Power at the peak workload (TT): whole fabric; the top's own | 238.24 mW; 7.57 mW | 258.42 mW; 7.7 mW |
-| Setup / hold WNS, extracted | +28.5 ps (SS) / +4.16 ps (FF) | +13.3 / +3.1 ps |
-| Clock skew, port skew (SS); trunk spread at the tile clock pins | 81.6 ps, 8.5 ps; 3.7 ps | 104.5 ps, 25.0 ps; 28.9 ps |
-| Flat setup / hold; insertion to the tile flops (slow) | +27.9 / +1.3 ps; 498.4 to 528.8 ps, skew 30.4 ps | +12.4 / +1.3 ps; 486.5 to 560.1 ps, skew 73.6 ps |
+| Placed cells; hold cells inserted | 38,442; 4,698 (3,785 tree stage, 808 global route, 105 ECO) | 38,726; 5,186 |
+| Power at the peak workload (TT): whole fabric; the top's own | 238.27 mW; 7.56 mW | 258.42 mW; 7.7 mW |
+| Setup / hold WNS, extracted | +28.1 ps (SS) / +5.0 ps (FF) | +13.3 / +3.1 ps |
+| Clock skew, port skew (SS); trunk spread at the tile clock pins | 85.2 ps, 29.6 ps; 7.2 ps | 104.5 ps, 25.0 ps; 28.9 ps |
+| Flat setup / hold; insertion to the tile flops (slow) | +26.7 / +1.3 ps; 491.1 to 525.9 ps, skew 34.8 ps | +12.4 / +1.3 ps; 486.5 to 560.1 ps, skew 73.6 ps |
 | Drop at the worst tile placement (1.25 times the workload) | 2.41% | 2.68% |
 
 - The tree builder's spacing rule is taken off root nets shorter than 25 um: on one placement, global route
   needed 32 extra iterations with the rule and 4 without, for 4% less wire and the same slack (fabric-grt-6,
   fabric-grt-7). 787 of the 824 nets in the first overflow report were the staging words' clock trees.
-- fabric-route-7: tree stage +6.3 / +1.6 ps (estimate); global route 4 extra iterations, no overflow, +12.7 /
-  +5.3 ps; detailed route 0 violations after 7 passes (45 minutes on 14 threads), -14.2 ps on 4 endpoints
-  (tile 3's staging reads) and +2.3 ps hold, each corner's extraction.
-- ECO: the first round added or resized 21 cells (-2.2 / +19.2 ps after it); the setup round changed none
-  (+5.2 ps); the swap round put 84 cells on their LVT twins (+13.9 ps) and then 23 on their SLVT twins
-  (+28.5 ps), no wire changed; the final database reads +28.5 / +4.2 ps. The SLVT step was judged first on
-  fabric-route-6's database, whose swap round had stopped at +14.7 ps on a path of LVT cells only
-  (fabric-swap-trial-1).
+- fabric-route-8: tree stage +0.4 / +2.7 ps (estimate); global route 5 extra iterations, no overflow, +9.5 /
+  +5.4 ps; detailed route 0 violations after 7 passes (46 minutes on 14 threads), -25.8 ps on 31 endpoints
+  (staging reads) and -6.5 ps hold on 1 endpoint, each corner's extraction.
+- ECO: the first round added or resized 120 cells, 105 of them hold buffers (-42.9 ps at the slow corner
+  alone after it); the setup round resized one cell (+1.9 ps after routing); the swap round put 45 cells on
+  their LVT twins (+8.5 ps) and then 67 on their SLVT twins (+28.1 ps), no wire changed; the final database
+  reads +28.1 / +5.0 ps. The same ECO with a hold margin of 4 ps gave +28.0 / +4.0 ps, which sign-off read as
+  +3.987 ps hold (fabric-signoff-11).
 - The release's goals at the top: setup and hold no worse than release 1.0.1's (+21.5 / +4.0 ps), met; at most
-  2,000 hold cells, not met (4,647; the chains stay stitched by location, fabric-cts-4,
+  2,000 hold cells, not met (4,698; the chains stay stitched by location, fabric-cts-4,
   fabric-restitch-probe-1).
 
 Open in release 1.1:
@@ -246,10 +260,12 @@ Releases 1.0 and 1.0.1 are rebuilt from their tags with the targets that their o
 commit 5f55780 and `v1.0.1` commit 1cab221. After `git checkout v1.0` or `git checkout v1.0.1`, `make signoff`
 builds that release from a clean checkout and runs its sign-offs and own checks. In release 1.0.1 it builds
 release 1.0 first and then runs the ECO on its top (`make eco-release`), and `make handoff-views` writes that
-release's hand-off views. Release 1.0.1's ECO scripts (`eco/`, `mk/eco.mk`) run at commit 1cab221 and are not
-in main, which no longer needs them. The main branch builds release 1.1's tile and the present top alone, on
+release's hand-off views. Release 1.0.1's ECO scripts and make file stand in `eco/release-1.0.1/`, verbatim at
+the paths of commit 1cab221, and run only at that commit; neither make nor CI of main reads them, since main's
+layout no longer needs them. The main branch builds release 1.1's tile and the present top alone, on
 tile views that carry the limits at the tile's pins, so its top needs no ECO of that kind; the `hresetn`
-change of commit a4cd302 was taken through a new run of the top (fabric-route-7), with no ECO patch.
+change of commit a4cd302 was taken through a new run of the top (fabric-route-7), and that of commit ce982f4
+through another (fabric-route-8), each with no ECO patch.
 
 ## Layout of the repository
 
@@ -262,6 +278,7 @@ change of commit a4cd302 was taken through a new run of the top (fabric-route-7)
 | `designs/`, `signoff/` | design descriptions and sign-off configurations, locked limits, open items |
 | `scripts/`, `tests/` | the project's own checks and their test inputs |
 | `doc/` | specification, interface, design review, integration notes |
+| `eco/release-1.0.1/` | release 1.0.1's ECO scripts, make file, sign-off configuration and test cases as at commit 1cab221, where they run; outside main's build and CI |
 | `runs/` | table of runs, run records, layout pictures |
 
 ## Tools
@@ -274,7 +291,7 @@ The project needs the tools of this machine: OpenROAD and OpenROAD-flow-scripts 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: lock, design, bench, coverage and mutants at both levels, early sign-off of both levels, the tile through global placement, the floorplan, scan and reset checks and the failing cases of the project's own checks (11 steps, about 16 minutes at commit 7b446a4, on a clean clone with an empty HOME) |
+| `make ci` | the test command, run by `.ci/run`: lock, design, bench, coverage and mutants at both levels, early sign-off of both levels, the tile through global placement, the floorplan, scan and reset checks and the failing cases of the project's own checks (11 steps; on a clean clone with an empty HOME, about 16 minutes at commit 7b446a4 on an idle machine and 20 minutes at commit a1d00c2 beside a sign-off run) |
 | `make lint`, `make bench` | Verilator lint, and every bench run as the sign-off command runs it |
 | `make tile-place`, `make fabric-place` | a level through placement, scan chains stitched |
 | `make tile-route`, `make fabric-route` | a level to its routed database and GDS (`routed.odb`; the tile's ECO writes `final.odb`) |
